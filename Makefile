@@ -18,7 +18,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_REPORTS := $(REPORTS)
 export SDC_FILE
 
-.PHONY: synth floorplan place scan cts global-route route eco final gds lef liberty netlist sdc spef views signoff \
+.PHONY: synth floorplan place scan cts global-route route eco final gds lef liberty netlist sdc spef views picture signoff \
   ci-flow feed-points clean ci ci-bench ci-layout check-floorplan check-floorplan-bad
 
 synth: $(BUILD)/1_synth.v
@@ -184,6 +184,7 @@ netlist: $(BUILD)/6_final.v
 sdc: $(BUILD)/6_final.sdc
 spef: $(BUILD)/6_final.spef
 views: gds lef liberty netlist sdc spef
+picture: $(BUILD)/6_final.png
 
 # The technology file names its LEFs by absolute path, since KLayout takes a
 # relative one from the DEF's folder and drops the vias it cannot find.
@@ -217,6 +218,11 @@ $(BUILD)/views.sdc: $(SDC_FILE)
 
 $(BUILD)/qe_engine_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/views.sdc flow/timing_model.tcl
 	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views.sdc $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/liberty_$*.log
+
+# placement picture of the final database
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/layout_picture.tcl flow/layout_picture.py
+	PICTURE_BOXES=$(BUILD)/6_final.boxes $(OPENROAD) flow/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -rd boxes=$(BUILD)/6_final.boxes -rd out=$@ -rd width=900 -rd height=460 -r flow/layout_picture.py
 
 # sign-off
 # The command judges the final layout, and the project's own checks follow.

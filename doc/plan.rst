@@ -404,3 +404,34 @@ macros' full-load figures added (1.5 mW for each 64x64 register file, 4 mW for
 each 256x128 buffer and the 64x256 schedule SRAM, 3 mW for each 256x64 buffer,
 42 mW in all). The block is fed as the chip feeds it, from points on its M9
 straps under 16 um bump pads on a 50 um pitch for each rail.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the sources of commit 9a1431c, which no later commit
+has changed. The runs through global route and detailed routing called for
+no RTL change: placement met setup at SS with ideal clocks (+14.8 ps, run
+001), and the one path that failed after global route, the reset bound to
+``out_tvalid``, was a constraint's form and was fixed in the functional SDC.
+
+The outline is fixed at the frozen figure. It comes from the synthesis of
+run 001 (commit 370ba19, the same RTL and synthesis settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis, scan flops swapped in
+     - 9,812 um2
+   * - Macros (21)
+     - 9,515 um2
+   * - Core area at 52% utilisation, (9,812 + 9,515) / 0.52
+     - 37,167 um2
+   * - Core, 2:1 less the margin, rows in whole pairs
+     - 274.32 x 136.08 um, 37,329 um2
+   * - Die, core plus 1.08 um on every side
+     - 276.48 x 138.24 um, 38,220 um2
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded with it.

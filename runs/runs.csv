@@ -4,3 +4,4 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 003,working tree on 52cf55e,clock tree (trials),,,,,,,stock tree 605 ps insertion and 176 ps skew; gates at the leaves 344.5 ps and 60.6 ps (placement estimate)
 004,working tree on 52cf55e,clock tree and repair,-0.1247,-0.1247,-0.0055,,,10807,4551 hold buffers at 5 ps margin (13146 at 15 ps); only failing setup path is rst_core_n to out_tvalid
 005,working tree on 52cf55e,global route,-0.0898,-0.0898,0.0096,0,,11029,no overflow (20% usage); 3019 more hold buffers at 10 ps margin; reset path open
+006,working tree on 52cf55e,detailed route,,,,0,0,11029,0 router markers after 7 passes; 107 min; 30 GB peak; timing superseded by the reset SDC change

@@ -67,7 +67,17 @@ Open:
   simulation ran on a copy with those cells renamed. flow/cts.tcl now names
   them apart, which no run has used yet.
 * Static IR drop and power, which need the routed database.
-* RTL freeze and the outline in the locked limits have not been declared.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the sources of commit 9a1431c. The outline comes from
+the synthesis of run 001 (commit 370ba19): 9,812 um2 of standard cells with
+the scan flops swapped in and 9,515 um2 of macros at 52% utilisation give a
+core area of 37,167 um2, built as a core of 274.32 x 136.08 um (37,329 um2)
+and a 2:1 die of 276.48 x 138.24 um (38,220 um2). doc/plan.rst (RTL freeze
+and outline) gives the derivation; a later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 Running it
 ----------
