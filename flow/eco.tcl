@@ -34,8 +34,14 @@ set setup_margin 5
 set hold_margin 5
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
-if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin } {
-  utl::info FLW 61 "No path is within its margin, so the routed database goes on unchanged."
+
+# Slew grows from the estimates to the extracted wires, most on long nets
+# such as scan_en to the clock gates, so the limits are checked here too.
+set slew_slack [sta::max_slew_check_slack]
+utl::info FLW 64 [format "Routed database: worst slew slack %.1f ps against %.1f ps." \
+  $slew_slack [sta::max_slew_check_limit]]
+if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_slack >= 0 } {
+  utl::info FLW 61 "No path is within its margin and no slew is over its limit, so the routed database goes on unchanged."
   write_db $::env(FLOW_BUILD)/5_eco.odb
   exit
 }
@@ -51,6 +57,7 @@ foreach inst [$block getInsts] {
 # stay where they are, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 if { $setup_slack < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin

@@ -132,6 +132,11 @@ reason = "lockup latch between the clk_cfg and clk_core parts of scan chain 15, 
 
 # power feed points on the M9 straps under the bump pads, as printed by make feed-points
 [power]
+# the macros' full-load figures of the plan (Floorplan and power), 42 mW in all
+macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram_256x64 = 3.0
 sources.VDD = [
   ["M9", 19.280, 13.120],
   ["M9", 19.280, 19.120],
