@@ -52,11 +52,76 @@ foreach inst [$block getInsts] {
   dict set before $inst [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# edits
+# threshold swaps
+# A cell and its twins of the other threshold flavours share one layout, so
+# swapping between them leaves every wire in place and needs no routing.
+# Setup is mended so first. Where that serves and hold has no miss, the
+# database goes on without new cells: the routing round below stops on
+# DRT-1231 (a pin without an access point, u_cfg_sync.commit_word[186]/SE)
+# whatever the nets that lose their wires, so slew stays as routed and is
+# reported as a miss.
+proc threshold_twin { master } {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+# The global router follows every swap, so its incremental mode is on.
+global_route -start_incremental
+if { $setup_slack < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp
+}
+set swaps 0
+set other 0
+set swap_list {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before $inst] } {
+    incr other
+    continue
+  }
+  lassign [dict get $before $inst] location master
+  set now [[$inst getMaster] getName]
+  if { $now == $master } {
+    continue
+  }
+  if { [threshold_twin $now] == [threshold_twin $master] && [$inst getLocation] == $location } {
+    incr swaps
+    lappend swap_list [list [$inst getName] $now]
+  } else {
+    incr other
+  }
+}
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+utl::info FLW 66 "Threshold swaps: $swaps cells swapped, $other other changes."
+report_slack "After threshold swaps"
+if { $other == 0 && $hold_slack >= 0 && $setup_slack >= 0 } {
+  set slew_slack [sta::max_slew_check_slack]
+  if { $slew_slack < 0 } {
+    utl::warn FLW 67 [format "Slew stays %.1f ps over its limit: no routing round." [expr {-$slew_slack}]]
+  }
+  # The incremental mode has stripped the swapped cells' nets of their
+  # wires here, so flow/eco_swap.tcl applies the list to the routed
+  # database in a session of its own, with the router off.
+  set swap_file $::env(FLOW_BUILD)/5_eco_swaps.txt
+  set file [open $swap_file w]
+  foreach swap $swap_list {
+    puts $file $swap
+  }
+  close $file
+  set ::env(ECO_SWAPS) $swap_file
+  exec openroad -no_init -no_splash -threads 1 -exit \
+    [file join [file dirname [info script]] eco_swap.tcl] >@ stdout 2>@ stderr
+  exit
+}
+if { $other != 0 } {
+  utl::error FLW 68 "Threshold swapping changed $other cells otherwise."
+}
+
+# routing round
 # Fill and decap make way for new cells. Cells that were already placed
 # stay where they are, so that only new and resized cells move.
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 if { $setup_slack < $setup_margin } {
@@ -81,12 +146,44 @@ foreach inst $locked {
 # wires of the touched nets
 # Every net on a new, moved or resized cell loses its wires, and the
 # incremental global route gives it new guides.
+# A new or moved cell can also take the access points of its neighbours'
+# pins, and the router then stops on a pin of an untouched net (DRT-1231,
+# seen on a scan enable pin next to new hold buffers). So the nets of every
+# cell within 2 um of a changed cell lose their wires as well.
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set state [list [$inst getLocation] [[$inst getMaster] getName]]
   if { [dict exists $before $inst] && [dict get $before $inst] == $state } {
     continue
   }
+  lappend changed $inst
+}
+set reach 2000
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach near $boxes {
+    lassign $near a0 b0 a1 b1
+    if { $x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1 } {
+      lappend changed $inst
+      incr neighbours
+      break
+    }
+  }
+}
+utl::info FLW 65 "[llength $boxes] cells changed, and $neighbours cells lie within 2 um of them."
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {

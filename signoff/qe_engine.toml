@@ -111,7 +111,9 @@ reason = "link and four-phase request levels; each changes once a handshake step
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.write_q", "u_cfg_port.address_q", "u_cfg_port.wdata_q", "u_cfg_port.g_slot*.value"]
+# Synthesis names the request registers after the ports they drive (core_write,
+# core_address and core_wdata for write_q, address_q and wdata_q in the RTL).
+from = ["u_cfg_port.core_write", "u_cfg_port.core_address", "u_cfg_port.core_wdata", "u_cfg_port.g_slot*.value"]
 reason = "request fields and staged slots, held by the register port from before the request level rises until the acknowledge returns; the core takes them when it first sees the synchronised request level"
 
 [[crossing]]
