@@ -6,3 +6,4 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 005,working tree on 52cf55e,global route,-0.0898,-0.0898,0.0096,0,,11029,no overflow (20% usage); 3019 more hold buffers at 10 ps margin; reset path open
 006,working tree on 52cf55e,detailed route,,,,0,0,11029,0 router markers after 7 passes; 107 min; 30 GB peak; timing superseded by the reset SDC change
 007,ac4fc48 (run 006 database),trial sign-off,-0.0016,-0.0016,-0.2164,0,0,10880,sign-off logic/layout/decks/timing on stale database; layout and deck checks clean; reset hold and clock-gate enable slew open; netlist naming fault blocks netlist checks
+008,efb2a4f,sign-off (GDS),0.0061,0.0,0.0009,0,0,10878,complete sign-off both modes SS/TT/FF: FAIL on rtl; ir 6.85% and slew 376 ps open; ECO by 29 threshold swaps

@@ -9,7 +9,7 @@ logic, one multiply), and sends result columns and a per-row selection bitmap
 out on a second 256-bit stream. It is built flat in ASAP7 at 1.1 GHz
 (909 ps), with 21 SRAM macros and about 65,000 standard cells.
 
-![Placed engine, run 001: ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east](runs/001-layout.png)
+![Final layout of run 008 by cell kind (logic green, flops blue, clock cells red, hold buffers orange, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east](runs/008-layout.png)
 
 Targets and results
 -------------------
@@ -21,52 +21,68 @@ estimated wire parasitics, not extracted ones.
 
 | Target (from the requirements) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | +14.8 ps after placement (ideal clocks); after global route every register path meets, and the one failing path (-89.8 ps) is the reset-to-`out_tvalid` bound, open below | runs 001 and 005 |
-| Hold at SS and FF, 10 ps uncertainty | WNS >= 0 | +9.6 ps after global route and repair, before detailed routing | run 005 |
-| Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | `signoff` bench, workload run |
-| Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | `signoff` bench, egress run |
-| Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes | `signoff --early` in CI |
-| Egress output delay | 455 ps | as above; `out_tready` at 455 ps and `in_tready` at 365 ps too | `signoff --early` in CI |
-| Register port input and output delay | 45% of 4 ns | as above | `signoff --early` in CI |
-| Starting utilisation | 52% | 52.29% at the floorplan | `scripts/utilisation.tcl` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | setup slack +6.1 ps at SS (+125.4 ps at TT, +158.0 ps at FF) on extracted parasitics | `signoff` slack, run 008 |
+| Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +9.7 ps at SS, +6.6 ps at TT, +0.9 ps at FF in func; +0.9 ps at FF in shift | `signoff` slack, run 008 |
+| Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | `signoff` bench, workload run, run 008 |
+| Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | `signoff` bench and goals, run 008 |
+| Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes | `signoff` sdc, run 008 |
+| Egress output delay | 455 ps | as above; `out_tready` at 455 ps and `in_tready` at 365 ps too | `signoff` sdc, run 008 |
+| Register port input and output delay | 45% of 4 ns | as above | `signoff` sdc, run 008 |
+| Starting utilisation | 52% | 52.29% at the floorplan; 55.0% with macros at the end | `scripts/utilisation.tcl`, `signoff` placement |
 | Outline | 2:1, long east-west | 276.48 x 138.24 um die | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% of cells | 3.1% | `scripts/vt_share.tcl`, clock tree database |
-| Clock insertion delay, corner pin to every flop and macro clock pin | at most 350 ps | 344.9 ps at SS | `scripts/clock_report.tcl`, clock tree database |
-| Clock skew, macro pins included | at most 80 ps | 62.7 ps at SS | as above |
-| Hold buffers | at most 10% of cell area | 3.11% | `scripts/hold_buffers.tcl`, run 004 |
-| Static IR drop | at most 3% a rail | not yet run | |
-| Scan | at most 16 chains, within 10% | 16 chains of 817 to 818 flops; shift simulation passes through all 16 | `scripts/scan_chains.tcl`, `scripts/scan_shift.sh` |
+| SLVT share | at most 35% of cells | 3.0% (2,261 of 75,262 cells) | `scripts/vt_share.tcl`, run 008 final database |
+| Clock insertion delay, corner pin to every flop and macro clock pin | at most 350 ps | 311.2 ps at SS, 204.1 ps at FF | `scripts/clock_report.tcl`, run 008 final database with its parasitics |
+| Clock skew, macro pins included | at most 80 ps | 62.3 ps at SS, 48.4 ps at FF | as above |
+| Hold buffers | at most 10% of cell area | 5.06% (7,546 cells, 550.1 um2) | `scripts/hold_buffers.tcl`, run 008 |
+| Static IR drop | at most 3% a rail | **6.85% on VDD, 5.55% on VSS: missed**, at the register files of tile 0 (estimate: macro power from the plan's full-load figures) | `signoff` ir, run 008 |
+| Slew | 320 ps (Liberty) | **376 ps at 9 scan enable pins of cloned clock gates: missed** | `signoff` electrical, run 008 |
+| Scan | at most 16 chains, within 10% | 16 chains of 817 to 818 flops; shift simulation passes through all 16 on the final netlist | `scripts/scan_chains.tcl`, `scripts/scan_shift.sh`, run 008 |
 | Four-state reset | no control output unknown | 688 samples, none unknown | `scripts/reset_xcheck.sh` |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 and 18 of 20; 98.9% lines, 98.7% branches | `signoff` in CI |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 18 of 20 (90%); 98.9% lines, 98.7% branches | `signoff` mutants and coverage, run 008 and CI |
 
 Status
 ------
 
-The engine is **not signed off**. No routed database exists yet, so the
-sign-off command has not run its layout, timing, decks or power checks, and
-`signoff/pending` lists what stands open.
+The engine is **not signed off**. Run 008 took the design from synthesis to
+GDS and ran the complete sign-off in both modes at SS, TT and FF with
+extracted parasitics (`signoff run signoff/qe_engine.toml --record`, on
+commit efb2a4f with the pending list of this commit). Its verdict was
+`SIGNOFF FAIL`: 25 checks passed, `ir` and `electrical` were open under
+their pending rows, and `rtl` failed. The misses now stand in
+`signoff/pending`:
+
+* Static IR drop: 6.85% on VDD and 5.55% on VSS against 3%, worst at the
+  register files of tile 0 on the south edge. This needs a denser grid over
+  the register-file rows or more feed points, and so a new floorplan and
+  power grid run.
+* Slew: 9 scan enable pins of cloned clock gates in tiles 2 and 3 reach
+  376 ps against 320 ps once the wires are extracted. The ECO stage's routing
+  round, which would buffer these nets, stops on `DRT-1231` (a pin without
+  an access point at `u_cfg_sync.commit_word[186]/SE`), so the ECO mends
+  setup by threshold swaps alone and the slew stays as routed.
+* RTL match: the `rtl` check finds 3,104 of 13,216 registers' next states
+  and 50 of 2,997 macro inputs different from the RTL, the macros' clock
+  pins among them. `equiv` proves the final netlist equal to the
+  synthesised one, clocks included, so the difference lies between the RTL
+  and synthesis as the check reads them, around the clock gates that feed
+  the macros. The bench passes on both netlists (`gatesim`). The cause is
+  not yet established. This row joined the pending list after run 008 had
+  started, so that run's verdict counts it as a failure.
 
 Closed: the specification and review table, the reference model and its
-cases, the full RTL at `INT_ALUS = 5` (about 65,700 cells after synthesis,
-21 macros), the testbench with mutants and coverage in CI, constraints for
-both modes, and the flow through placement, scan stitching and the clock
-tree, with the project's own checks on that database.
+cases, the full RTL at `INT_ALUS = 5` (frozen, about 65,700 cells after
+synthesis and 75,262 after the flow, 21 macros), the testbench with mutants
+and coverage in CI, constraints for both modes, the flow to GDS, and the
+project's own checks on the final database: clock insertion and skew, hold
+buffers, SLVT share, utilisation, floorplan rules, the scan chains and the
+shift simulation through all 16 chains on the final netlist, and the
+four-state reset simulation, each seen failing on a bad input
+(`make check-*-bad`).
 
-Open:
-
-* Routing, fill, GDS and the complete sign-off run in both modes. The flow's
-  routing and final stages exist (`make route final gds signoff`) but have
-  not finished a run.
-* The bound on `rst_core_n` to `out_tvalid` failed in runs 004 and 005
-  (-89.8 ps after global route) because the reset's input delay counted from
-  the mean clock arrival, which the latency-free bound then carried as delay.
-  The functional SDC now counts it from the clock's source, and the early
-  sign-off passes with it, but no flow run has used it yet.
-* The clock-tree stage of runs 003 to 005 gave six new cells the name of an
-  existing net, which Icarus rejects in the written netlist. The scan shift
-  simulation ran on a copy with those cells renamed. flow/cts.tcl now names
-  them apart, which no run has used yet.
-* Static IR drop and power, which need the routed database.
+Not done: a single `make signoff` from a clean checkout. Run 008 ran the
+same make targets stage by stage in one checkout, where make's input hashes
+kept synthesis to placement from run 005; the ECO stage was changed and
+rerun after the routing stage had finished.
 
 RTL freeze and outline
 ----------------------
@@ -94,8 +110,11 @@ command's early checks on the placed database, and the project's floorplan
 check.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
-sign-off command in both modes and the project's own checks. It takes hours
-and runs outside CI.
+sign-off command in both modes and the project's own checks. It runs outside
+CI. At 8 threads run 008's stages took about 4 hours (global route with its
+repair 57 minutes, detailed route 111 minutes at a 30 GB peak), and the
+sign-off command about an hour more. `make picture` draws the final layout
+by cell kind.
 
 Tools
 -----
