@@ -146,10 +146,6 @@ foreach inst $locked {
 # wires of the touched nets
 # Every net on a new, moved or resized cell loses its wires, and the
 # incremental global route gives it new guides.
-# A new or moved cell can also take the access points of its neighbours'
-# pins, and the router then stops on a pin of an untouched net (DRT-1231,
-# seen on a scan enable pin next to new hold buffers). So the nets of every
-# cell within 2 um of a changed cell lose their wires as well.
 set touched [dict create]
 set changed {}
 foreach inst [$block getInsts] {
@@ -159,30 +155,6 @@ foreach inst [$block getInsts] {
   }
   lappend changed $inst
 }
-set reach 2000
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  foreach near $boxes {
-    lassign $near a0 b0 a1 b1
-    if { $x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1 } {
-      lappend changed $inst
-      incr neighbours
-      break
-    }
-  }
-}
-utl::info FLW 65 "[llength $boxes] cells changed, and $neighbours cells lie within 2 um of them."
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -7,10 +7,11 @@ set skew_limit 80.0
 set_thread_count 3
 
 # settings
-set platform /opt/orfs/flow/platforms/asap7
-if { [info exists ::env(FLOW_HOME)] } {
-  set platform $::env(FLOW_HOME)/platforms/asap7
+if { ![info exists ::env(FLOW_HOME)] } {
+  puts "FAIL clock_report not evaluated: FLOW_HOME is not set"
+  exit 1
 }
+set platform $::env(FLOW_HOME)/platforms/asap7
 set corner SS
 if { [info exists ::env(CLOCK_CORNER)] } {
   set corner $::env(CLOCK_CORNER)

@@ -8,7 +8,7 @@ cd "$root"
 database=${SCAN_DB:-build/flow/6_final.odb}
 chain_file=${CHAIN_FILE:-build/checks/scan_chains.txt}
 folder=${SCAN_BUILD:-build/checks/scan}
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+platform=${FLOW_HOME:?FAIL scan_shift not evaluated: FLOW_HOME is not set}/platforms/asap7
 jobs=3
 
 fail() {
