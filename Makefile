@@ -38,6 +38,7 @@ ci-flow: $(BUILD)/3_1_gpl.odb
 # The bench, model and simulation checks run beside the layout checks.
 SIGNOFF_CONFIG := signoff/qe_engine.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-bench ci-layout
@@ -231,7 +232,7 @@ PROJECT_CHECKS ?= check-floorplan checks
 
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/qe_engine || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qe_engine || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -278,17 +278,17 @@ Power grid
    * - M5
      - vertical
      - 0.12
-     - 5.4, VSS 0.192 from VDD
+     - 2.7, VSS 0.192 from VDD
      - straps over cells and macros
    * - M6
      - horizontal
      - 0.288
-     - 10.8, nets alternating every 5.4
+     - 5.4, nets alternating every 2.7
      - joins M5 to M7
    * - M7
      - vertical
      - 0.544
-     - 21.6, nets alternating every 10.8
+     - 10.8, nets alternating every 5.4
      - joins M6 to M8
    * - M8
      - horizontal
@@ -302,9 +302,12 @@ Power grid
      - mesh and block pins
 
 Signals route on M2 to M7, so M8 and M9 carry power only. The macros have
-their supply pins on M4. A VDD and VSS pair of M5 straps every 5.4 um puts at
-least one pair over every macro, including the 8.36 um register files, and
-the straps land on those pins through V4. The via arrays between M6 and M8 use
+their supply pins on M4. A VDD and VSS pair of M5 straps every 2.7 um puts
+three pairs over every 8.36 um register file, and the straps land on those
+pins through V4. The first grid had half these densities on M5, M6 and M7,
+and its static drop reached 6.85% at the register files, because the 1.5 mW
+of each file ran through a single M5 strap to M6 straps 10.8 um apart. M5 to
+M7 carry little signal routing, so the denser grid costs few tracks. The via arrays between M6 and M8 use
 a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, which keep
 the V6, V7 and V8 cuts at their 45 and 57 nm spacing.
 

@@ -32,8 +32,10 @@ report_tns -min -digits 1
 # repair on route parasitics
 # The enable's case is lifted as in the tree stage, so that the shift paths
 # keep their hold repair.
+# Slew is repaired to 25% under the limit, because routed wires to the
+# scattered clock-gate clones came out up to 18% slower than these estimates.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt

@@ -12,15 +12,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 straps
-# A VDD and VSS pair every 5.4 um puts at least one pair over every macro,
-# the 8.36 um register files included, where the straps land on the macros'
-# M4 supply pins.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-
-# M6 and M7 straps
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+# M5, M6 and M7 straps
+# A VDD and VSS pair every 2.7 um puts three pairs over every register file
+# (8.36 um wide), where the straps land on the macros' M4 supply pins. With
+# one pair every 5.4 um, the 1.5 mW of a register file ran through one thin
+# M5 strap to M6 straps 10.8 um apart, and the drop there alone broke the 3%
+# limit. M5 to M7 carry few signals, so the denser straps cost little.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
 
 # M8 and M9 mesh
 # Straps alternate every 5.4 um, so a 16 um bump pad always covers at least
