@@ -110,7 +110,10 @@ the last but one, and the times of those two packet ends
 A case with a non-zero egress bound prints ``FIGURE egress_batch_cycles``,
 measured over the same packets, and the run fails when it is more than 10%
 above the bound. The 10% covers the hand-over between packets, which the
-bound leaves out.
+bound leaves out. The bound holds only while the sink takes every beat, so
+the egress case is run without a seed. Note that the bench still applies the
+check to a seeded run: with the back-pressure of seed 6 the same case
+measures 350 cycles a batch and fails, although every beat matches.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +175,66 @@ bound leaves out.
 ``scripts/run_sizes.sh`` builds ``qe_sizes_tb``, the same testbench around the
 engine at ``INT_ALUS`` of 3 and 6, and runs the cases ``sizes_3`` and
 ``sizes_6`` (R7). These two runs are not part of sign-off.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutants check catches 27 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic. Each of the five survivors
+was applied by hand to a copy of the RTL and run through every bench run,
+and through 53 more runs of the same cases with other seeds. Every bench run
+still passed, and in all these runs the values at every output port matched
+those of the unchanged RTL in every cycle, although the mutated signal itself
+changed in all but mutant 90. No case or check was added for them, because
+none of them reaches a port within a bench run, for the reasons below. These
+are reasons, not proofs of equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 1
+     - ``qe_cfg_sync``: ``link_ack`` taken as 1 where the core end of the
+       request leaves ``CORE_DISARMED``
+     - While the link is down the core end now steps between
+       ``CORE_DISARMED`` and ``CORE_READY``, but ``CORE_READY`` falls back at
+       once and captures nothing without ``link_ack``. The two designs differ
+       only in the first cycle of ``link_ack``, and only if the request is
+       high then. The clk_cfg end clears ``transfer_request`` no later than it
+       lowers ``link_request``, and ``link_ack`` rises only after the core end
+       has seen ``link_request`` low and then high again. Both bits cross in
+       the same synchroniser, so the request is always low when ``link_ack``
+       rises.
+   * - 18
+     - ``qe_sram_schedule``: the schedule macro clocked on the falling edge
+       of ``clk_core``
+     - Every input of the macro comes from flops on the rising edge, so the
+       macro sees the same enables, addresses and data, half a cycle earlier.
+       The read is enabled in phase 1 and its data is taken into the step
+       word only at the end of phase 2, when both clockings have delivered
+       the same word. The change is one of timing (half-cycle paths into and
+       out of the macro), which static timing sees and a zero-delay testbench
+       cannot.
+   * - 31
+     - ``qe_tile`` of ALU 3: the operand B read enabled for a slot that does
+       not issue
+     - The extra reads follow a ``step_start`` of a slot that does not
+       issue, while the tile clock runs. Their rows carry no valid bit, so
+       nothing they produce reaches the crossbar, and an issuing slot that
+       names a B register reads it again for each row pair. The data of the
+       extra reads is never used.
+   * - 90
+     - ``qe_sequencer``: bit 23 of ``BATCHES + 1`` stuck at 0
+     - The count first needs bit 23 after 2^23 (8,388,608) packets. A batch
+       takes at least 64 cycles (L = 1), so that is over 500 million cycles,
+       while all bench runs together take about 165,000. ``BATCHES`` is read
+       only and resets to 0, so no shorter way exists.
+   * - 102
+     - ``qe_tile`` of ALU 7: ``pipeline_busy`` held at 1
+     - The multiply tile's clock gate stays open. The extra edges come only
+       while no row is in flight and no register file write is due, and they
+       load registers whose outputs are qualified by valid bits that stay 0,
+       or that the next issuing slot loads again. Only power changes.
