@@ -86,7 +86,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 ORFS_NETLIST := $(ORFS_WORK)/results/asap7/qe_engine/base/1_2_yosys.v
 
-$(BUILD)/1_synth.stamp: $(RTL_FILES) flow/config.mk FORCE
+$(BUILD)/1_synth.stamp: $(RTL_FILES) flow/config.mk flow/synth_memories.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp

@@ -10,6 +10,7 @@ export PLATFORM = asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_memories.tcl
 
 # corner and threshold voltages
 # The first flavour gives the flops and clock buffers. ABC takes SLVT only
