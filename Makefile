@@ -155,7 +155,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb ;
 
 # ECO on the routed database
-$(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILE) flow/setup.tcl flow/eco.tcl flow/eco_swap.tcl FORCE
+$(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILE) flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp

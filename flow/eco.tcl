@@ -56,10 +56,7 @@ foreach inst [$block getInsts] {
 # A cell and its twins of the other threshold flavours share one layout, so
 # swapping between them leaves every wire in place and needs no routing.
 # Setup is mended so first. Where that serves and hold has no miss, the
-# database goes on without new cells: the routing round below stops on
-# DRT-1231 (a pin without an access point, u_cfg_sync.commit_word[186]/SE)
-# whatever the nets that lose their wires, so slew stays as routed and is
-# reported as a miss.
+# database goes on without new cells, and a slew miss stays as routed.
 proc threshold_twin { master } {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
@@ -95,100 +92,64 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 utl::info FLW 66 "Threshold swaps: $swaps cells swapped, $other other changes."
 report_slack "After threshold swaps"
-if { $other == 0 && $hold_slack >= 0 && $setup_slack >= 0 } {
-  set slew_slack [sta::max_slew_check_slack]
-  if { $slew_slack < 0 } {
-    utl::warn FLW 67 [format "Slew stays %.1f ps over its limit: no routing round." [expr {-$slew_slack}]]
-  }
-  # The incremental mode has stripped the swapped cells' nets of their
-  # wires here, so flow/eco_swap.tcl applies the list to the routed
-  # database in a session of its own, with the router off.
-  set swap_file $::env(FLOW_BUILD)/5_eco_swaps.txt
-  set file [open $swap_file w]
-  foreach swap $swap_list {
-    puts $file $swap
-  }
-  close $file
-  set ::env(ECO_SWAPS) $swap_file
-  exec openroad -no_init -no_splash -threads 1 -exit \
-    [file join [file dirname [info script]] eco_swap.tcl] >@ stdout 2>@ stderr
-  exit
+set swap_file $::env(FLOW_BUILD)/5_eco_swaps.txt
+set file [open $swap_file w]
+foreach swap $swap_list {
+  puts $file $swap
 }
+close $file
+set ::env(ECO_SWAPS) $swap_file
 if { $other != 0 } {
   utl::error FLW 68 "Threshold swapping changed $other cells otherwise."
 }
 
+# The incremental mode has stripped the swapped cells' nets of their wires
+# here, so flow/eco_swap.tcl applies the list to the routed database in a
+# session of its own, with the router off.
+set swap_script [file join [file dirname [info script]] eco_swap.tcl]
+proc apply_swaps { } {
+  exec openroad -no_init -no_splash -threads 1 -exit $::swap_script >@ stdout 2>@ stderr
+}
+if { $hold_slack >= 0 && $setup_slack >= 0 } {
+  set slew_slack [sta::max_slew_check_slack]
+  if { $slew_slack < 0 } {
+    utl::warn FLW 67 [format "Slew stays %.1f ps over its limit: no routing round." [expr {-$slew_slack}]]
+  }
+  apply_swaps
+  exit
+}
+
 # routing round
-# Fill and decap make way for new cells. Cells that were already placed
-# stay where they are, so that only new and resized cells move.
-remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-if { $setup_slack < $setup_margin } {
-  repair_timing -setup -setup_margin $setup_margin
-}
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $before $inst] && [$inst getPlacementStatus] == "PLACED"
-       && [lindex [dict get $before $inst] 1] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# flow/eco_route.tcl repairs and routes in a session of its own, from the
+# routed database. Its detailed route can stop on DRT-1231 (a pin without an
+# access point) on a net it did not touch. The net of that pin then loses
+# its wires too and the round runs once more. Should that fail as well, the
+# swaps alone are applied and the misses stay as routed.
+set script [file join [file dirname [info script]] eco_route.tcl]
+set log $::env(FLOW_BUILD)/logs/5_eco_route.log
+set ::env(ECO_RIPUP_PINS) ""
+set routed 0
+file delete -force $::env(FLOW_BUILD)/5_eco.odb
+for { set round 1 } { $round <= 2 } { incr round } {
+  utl::info FLW 69 "Routing round $round, nets of these pins rerouted too: $::env(ECO_RIPUP_PINS)"
+  set failed [catch {
+    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script >& $log
+  }]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  puts $text
+  if { !$failed && [file exists $::env(FLOW_BUILD)/5_eco.odb] } {
+    set routed 1
+    break
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of the touched nets
-# Every net on a new, moved or resized cell loses its wires, and the
-# incremental global route gives it new guides.
-set touched [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-  set state [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $before $inst] && [dict get $before $inst] == $state } {
-    continue
+  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+    break
   }
-  lappend changed $inst
+  append ::env(ECO_RIPUP_PINS) "$pin\n"
 }
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched $net 1
-    }
-  }
+if { !$routed } {
+  utl::warn FLW 70 "The routing round failed: only the threshold swaps are applied, and the misses stay as routed."
+  file delete -force $::env(FLOW_BUILD)/5_eco.odb
+  apply_swaps
 }
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 62 "[dict size $touched] nets are routed again."
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-set_case_analysis 0 [get_ports scan_en]
-
-# decap, filler and route
-set fill_masters {}
-foreach flavour {L R SL} {
-  foreach size {10 6 4 2 1} {
-    lappend fill_masters DECAPx${size}_ASAP7_75t_$flavour
-  }
-  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-detailed_route \
-  -output_drc $reports/5_eco_drc.rpt \
-  -verbose 1
-if { ![design_is_routed] } {
-  utl::error FLW 63 "The design has unrouted nets after the ECO."
-}
-
-write_db $::env(FLOW_BUILD)/5_eco.odb
