@@ -168,7 +168,10 @@ Scan flops
 ----------
 
 Synthesis maps every register to DFFHQN, with DFFHQx4 barred because it has
-no scan twin. The floorplan stage swaps each DFFHQNx1 to x3 for SDFHx1 to x3
+no scan twin. Arrays of registers are mapped to flops before Yosys can merge
+same-cycle writes into wider rows, so every flop keeps the name of its RTL
+element (the sequencer's step words are the case in point), and the slots'
+lane codes keep their binary encoding (flow/synth_memories.tcl). The floorplan stage swaps each DFFHQNx1 to x3 for SDFHx1 to x3
 of the same flavour. Both have only an inverted output with the same
 function, so the swap keeps the logic unchanged. SE goes to ``scan_en`` now,
 and SI is tied to the flop's own QN until the chains are stitched, so no
