@@ -11,12 +11,38 @@ read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
 }
-unset_case_analysis [get_ports scan_en]
 if { ![info exists ::env(ECO_RIPUP_PINS)] } {
   set ::env(ECO_RIPUP_PINS) ""
 }
 set setup_margin 5
 set hold_margin 5
+
+# slew by threshold swaps
+# The scan enable's nets reach the clock-gate clones over long wires. A new
+# buffer on such a net makes the router reach its hundred SE pins again, and
+# its incremental pin access then stops on DRT-1231. So the driver of a net
+# over its slew limit takes its fastest threshold twin instead, which has the
+# same layout, and the net keeps its wires.
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set drivers [dict create]
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
+    set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $name]]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
+    }
+  }
+}
+foreach inst [dict keys $drivers] {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} fastest
+  set twin [[ord::get_db] findMaster $fastest]
+  if { $twin != "NULL" && $fastest != $master } {
+    $inst swapMaster $twin
+    utl::info FLW 73 "[$inst getName] swapped from $master to $fastest for slew."
+  }
+}
 set setup_slack [worst_slack -max]
 
 # cells before the edit
@@ -87,7 +113,9 @@ foreach entry $branches {
 # Fill and decap make way for new cells. Cells that were already placed
 # stay where they are, so that only new and resized cells move.
 remove_fillers
+set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports scan_en]
 
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 if { $setup_slack < $setup_margin } {
