@@ -234,7 +234,7 @@ signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qe_engine || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory -k $$check || status=1; \
 	done; \
 	exit $$status
 

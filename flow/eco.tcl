@@ -149,7 +149,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
   append ::env(ECO_RIPUP_PINS) "$pin\n"
 }
 if { !$routed } {
-  utl::warn FLW 70 "The routing round failed: only the threshold swaps are applied, and the misses stay as routed."
+  utl::warn FLW 75 "The routing round failed: only the threshold swaps are applied, and the misses stay as routed."
   file delete -force $::env(FLOW_BUILD)/5_eco.odb
   apply_swaps
 }

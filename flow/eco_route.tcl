@@ -106,7 +106,7 @@ foreach entry $branches {
     $cell setLocation {*}$location
     $cell setPlacementStatus PLACED
   }
-  utl::info FLW 71 "$count delay cells before $branch on the path from $start."
+  utl::info FLW 76 "$count delay cells before $branch on the path from $start."
 }
 
 # repair

@@ -7,3 +7,4 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 006,working tree on 52cf55e,detailed route,,,,0,0,11029,0 router markers after 7 passes; 107 min; 30 GB peak; timing superseded by the reset SDC change
 007,ac4fc48 (run 006 database),trial sign-off,-0.0016,-0.0016,-0.2164,0,0,10880,sign-off logic/layout/decks/timing on stale database; layout and deck checks clean; reset hold and clock-gate enable slew open; netlist naming fault blocks netlist checks
 008,efb2a4f,sign-off (GDS),0.0061,0.0,0.0009,0,0,10878,complete sign-off both modes SS/TT/FF: FAIL on rtl; ir 6.85% and slew 376 ps open; ECO by 29 threshold swaps
+009,f2a7474,sign-off (GDS),0.0116,0.0,-0.0121,0,0,10863,one make signoff from a clean checkout at 12 threads; FAIL on slack (hold -12.1 ps scan_in[1]; -10.0 ps rst_core_n at FF) clocks (slew 61.7 ps TT) electrical (slew 321.5 ps); ir 2.30% and rtl pass; ECO routing round stopped on DRT-1231; own clock skew 91.9 ps

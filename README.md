@@ -9,7 +9,7 @@ logic, one multiply), and sends result columns and a per-row selection bitmap
 out on a second 256-bit stream. It is built flat in ASAP7 at 1.1 GHz
 (909 ps), with 21 SRAM macros and about 65,000 standard cells.
 
-![Final layout of run 008 by cell kind (logic green, flops blue, clock cells red, hold buffers orange, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east](runs/008-layout.png)
+![Final layout of run 009 by cell kind (logic green, flops blue, clock cells red, hold buffers orange, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east](runs/009-layout.png)
 
 Targets and results
 -------------------
@@ -21,68 +21,79 @@ estimated wire parasitics, not extracted ones.
 
 | Target (from the requirements) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | setup slack +6.1 ps at SS (+125.4 ps at TT, +158.0 ps at FF) on extracted parasitics | `signoff` slack, run 008 |
-| Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +9.7 ps at SS, +6.6 ps at TT, +0.9 ps at FF in func; +0.9 ps at FF in shift | `signoff` slack, run 008 |
-| Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | `signoff` bench, workload run, run 008 |
-| Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | `signoff` bench and goals, run 008 |
-| Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes | `signoff` sdc, run 008 |
-| Egress output delay | 455 ps | as above; `out_tready` at 455 ps and `in_tready` at 365 ps too | `signoff` sdc, run 008 |
-| Register port input and output delay | 45% of 4 ns | as above | `signoff` sdc, run 008 |
-| Starting utilisation | 52% | 52.29% at the floorplan; 55.0% with macros at the end | `scripts/utilisation.tcl`, `signoff` placement |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | setup slack +11.6 ps at SS (+124.5 ps at TT, +177.2 ps at FF) on extracted parasitics | `signoff` slack, run 009 |
+| Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | **-12.1 ps at SS, -9.4 ps at TT and FF (scan_in[1] to `u_ingress.user_q[6]`/SI, both modes), -10.0 ps at FF from rst_core_n to in_tready: missed** | `signoff` slack, run 009 |
+| Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | `signoff` bench, workload run, run 009 |
+| Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | `signoff` bench and goals, run 009 |
+| Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes | `signoff` sdc, run 009 |
+| Egress output delay | 455 ps | as above; `out_tready` at 455 ps and `in_tready` at 365 ps too | `signoff` sdc, run 009 |
+| Register port input and output delay | 45% of 4 ns | as above | `signoff` sdc, run 009 |
+| Starting utilisation | 52% | 52.15% at the floorplan; 55.0% with macros at the end (run 009) | `scripts/utilisation.tcl`, `signoff` placement |
 | Outline | 2:1, long east-west | 276.48 x 138.24 um die | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% of cells | 3.0% (2,261 of 75,262 cells) | `scripts/vt_share.tcl`, run 008 final database |
-| Clock insertion delay, corner pin to every flop and macro clock pin | at most 350 ps | 311.2 ps at SS, 204.1 ps at FF | `scripts/clock_report.tcl`, run 008 final database with its parasitics |
-| Clock skew, macro pins included | at most 80 ps | 62.3 ps at SS, 48.4 ps at FF | as above |
-| Hold buffers | at most 10% of cell area | 5.06% (7,546 cells, 550.1 um2) | `scripts/hold_buffers.tcl`, run 008 |
-| Static IR drop | at most 3% a rail | **6.85% on VDD, 5.55% on VSS: missed**, at the register files of tile 0 (estimate: macro power from the plan's full-load figures) | `signoff` ir, run 008 |
-| Slew | 320 ps (Liberty) | **376 ps at 9 scan enable pins of cloned clock gates: missed** | `signoff` electrical, run 008 |
-| Scan | at most 16 chains, within 10% | 16 chains of 817 to 818 flops; shift simulation passes through all 16 on the final netlist | `scripts/scan_chains.tcl`, `scripts/scan_shift.sh`, run 008 |
+| SLVT share | at most 35% of cells | 2.6% (1,946 of 75,160 cells) | `scripts/vt_share.tcl`, run 009 final database |
+| Clock insertion delay, corner pin to every flop and macro clock pin | at most 350 ps | 331.5 ps at SS, 221.0 ps at FF | `scripts/clock_report.tcl`, run 009 final database with its parasitics |
+| Clock skew, macro pins included | at most 80 ps | **91.9 ps at SS: missed** (239.6 ps at an ingress buffer macro to 331.5 ps at a sequencer flop); 68.6 ps at FF; `signoff` clocks reads 75.0 ps | as above |
+| Hold buffers | at most 10% of cell area | 5.36% (7,983 cells, 582.0 um2) | `scripts/hold_buffers.tcl`, run 009 |
+| Static IR drop | at most 3% a rail | 2.30% on VDD, 2.07% on VSS, at the register files of tiles 0 and 3 (estimate: macro power from the plan's full-load figures) | `signoff` ir, run 009 |
+| Slew | 320 ps (Liberty) | **320.5 ps at SS, 321.5 ps at FF at 2 scan enable pins of cloned clock gates in tile 3: missed** | `signoff` electrical, run 009 |
+| Clock slew | 60 ps | **61.7 ps at TT at `u_sequencer.batch_done` and 2 more clock pins: missed** | `signoff` clocks, run 009 |
+| Scan | at most 16 chains, within 10% | 16 chains of 817 to 818 flops; shift simulation passes through all 16 on the final netlist | `scripts/scan_chains.tcl`, `scripts/scan_shift.sh`, run 009 |
 | Four-state reset | no control output unknown | 688 samples, none unknown | `scripts/reset_xcheck.sh` |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 18 of 20 (90%); 98.9% lines, 98.7% branches | `signoff` mutants and coverage, run 008 and CI |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 18 of 20 (90%); 98.9% lines, 98.7% branches | `signoff` mutants and coverage, run 009 and CI |
 
 Status
 ------
 
-The engine is **not signed off**. Run 008 took the design from synthesis to
-GDS and ran the complete sign-off in both modes at SS, TT and FF with
-extracted parasitics (`signoff run signoff/qe_engine.toml --record`, on
-commit efb2a4f with the pending list of this commit). Its verdict was
-`SIGNOFF FAIL`: 25 checks passed, `ir` and `electrical` were open under
-their pending rows, and `rtl` failed. The misses now stand in
-`signoff/pending`:
+The engine is **not signed off**. Run 009 was one `make signoff` from a
+clean checkout of commit f2a7474 (`make signoff THREADS=12 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`): synthesis to GDS and the hand-off views, the
+sign-off command with every check in both modes at SS, TT and FF on
+extracted parasitics, and the project's own checks. runs/009-clean-checkout-pass.rst
+gives its record. The sign-off verdict was
 
-* Static IR drop: 6.85% on VDD and 5.55% on VSS against 3%, worst at the
-  register files of tile 0 on the south edge. This needs a denser grid over
-  the register-file rows or more feed points, and so a new floorplan and
-  power grid run.
-* Slew: 9 scan enable pins of cloned clock gates in tiles 2 and 3 reach
-  376 ps against 320 ps once the wires are extracted. The ECO stage's routing
-  round, which would buffer these nets, stops on `DRT-1231` (a pin without
-  an access point at `u_cfg_sync.commit_word[186]/SE`), so the ECO mends
-  setup by threshold swaps alone and the slew stays as routed.
-* RTL match: the `rtl` check finds 3,104 of 13,216 registers' next states
-  and 50 of 2,997 macro inputs different from the RTL, the macros' clock
-  pins among them. `equiv` proves the final netlist equal to the
-  synthesised one, clocks included, so the difference lies between the RTL
-  and synthesis as the check reads them, around the clock gates that feed
-  the macros. The bench passes on both netlists (`gatesim`). The cause is
-  not yet established. This row joined the pending list after run 008 had
-  started, so that run's verdict counts it as a failure.
+    SIGNOFF FAIL qe_engine (not signed off): 25 passed; failed: slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+The misses now stand in `signoff/pending`, each with its figure:
+
+* Hold: scan_in[1] to `u_ingress.user_q[6]`/SI misses by 12.1 ps at SS and
+  9.4 ps at TT and FF in both modes, and rst_core_n to in_tready by 10.0 ps
+  at FF. The ECO stage's routing round puts delay cells on exactly these
+  port branches, but its detailed route stops on `DRT-1231` (a pin without
+  an access point) at the SE pins of two flops that it did not touch, in
+  both tries; the stage then applies its threshold swaps alone. The cause of
+  `DRT-1231` is not yet established: the run record lists what was ruled
+  out.
+* Slew: 320.5 ps at SS and 321.5 ps at FF against 320 ps at two scan enable
+  pins of clock-gate clones in tile 3. The swap of the net's driver that
+  mends it lies in the same routing round.
+* Clock slew: 61.7 ps against 60 ps at TT at `u_sequencer.batch_done` and
+  two more clock pins. No stage after the tree mends clock slew.
+* Clock skew (own check, macro clock pins included): 91.9 ps against 80 ps
+  at SS, from 239.6 ps at an ingress buffer macro to 331.5 ps at a
+  sequencer flop; run 008 read 62.3 ps.
+
+Passed in run 009 and open in run 008: the static IR drop (2.30% on VDD and
+2.07% on VSS with the denser grid, estimate) and the `rtl` check (13,384 of
+13,385 registers proved equal to the RTL and the last on 20,000 random
+cycles, all 2,997 macro inputs proved), since synthesis now maps arrays to
+flip-flops before Yosys can widen them.
 
 Closed: the specification and review table, the reference model and its
-cases, the full RTL at `INT_ALUS = 5` (frozen, about 65,700 cells after
-synthesis and 75,262 after the flow, 21 macros), the testbench with mutants
-and coverage in CI, constraints for both modes, the flow to GDS, and the
-project's own checks on the final database: clock insertion and skew, hold
-buffers, SLVT share, utilisation, floorplan rules, the scan chains and the
-shift simulation through all 16 chains on the final netlist, and the
-four-state reset simulation, each seen failing on a bad input
-(`make check-*-bad`).
+cases, the full RTL at `INT_ALUS = 5` (frozen, 65,254 cells after synthesis
+and 75,160 after the flow in run 009, 21 macros), the testbench with mutants
+and coverage in CI, constraints for both modes, the flow to GDS from a clean
+checkout, and the project's own checks on the final database: clock
+insertion and skew, hold buffers, SLVT share, utilisation, floorplan rules,
+the scan chains and the shift simulation through all 16 chains on the final
+netlist, and the four-state reset simulation, each seen failing on a bad
+input (`make check-*-bad`).
 
-Not done: a single `make signoff` from a clean checkout. Run 008 ran the
-same make targets stage by stage in one checkout, where make's input hashes
-kept synthesis to placement from run 005; the ECO stage was changed and
-rerun after the routing stage had finished.
+Not done: in run 009, `make signoff` stopped its own checks at the first
+failing one (clock skew), and `make -k checks` then ran the rest on the
+same database; the target now passes `-k`. The ECO scripts changed after
+run 009 only in the numbers of two of their messages.
 
 RTL freeze and outline
 ----------------------
@@ -111,9 +122,10 @@ check.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command in both modes and the project's own checks. It runs outside
-CI. At 8 threads run 008's stages took about 4 hours (global route with its
-repair 57 minutes, detailed route 111 minutes at a 30 GB peak), and the
-sign-off command about an hour more. `make picture` draws the final layout
+CI. At 12 threads run 009's stages took about 4 hours (global
+placement 22 minutes, global route with its repair 50 minutes, detailed
+route 91 minutes at a 32 GB peak, ECO 55 minutes), and the sign-off command
+45 minutes more at 8 jobs. `make picture` draws the final layout
 by cell kind.
 
 Tools
