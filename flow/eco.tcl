@@ -55,12 +55,38 @@ foreach inst [$block getInsts] {
 # threshold swaps
 # A cell and its twins of the other threshold flavours share one layout, so
 # swapping between them leaves every wire in place and needs no routing.
-# Setup is mended so first. Where that serves and hold has no miss, the
-# database goes on without new cells, and a slew miss stays as routed.
+# Slew and setup are mended so first. Where that serves and hold has no
+# miss, the database goes on without new cells.
 proc threshold_twin { master } {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
 }
+# slew
+# The scan enable's nets reach the clock-gate clones over long wires. A new
+# buffer on such a net makes the router reach its hundred SE pins again, and
+# its incremental pin access then stops on DRT-1231. So the driver of a net
+# over its slew limit takes its fastest threshold twin instead, which has the
+# same layout, and the net keeps its wires.
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set drivers [dict create]
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
+    set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $name]]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
+    }
+  }
+}
+foreach inst [dict keys $drivers] {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} fastest
+  set twin [[ord::get_db] findMaster $fastest]
+  if { $twin != "NULL" && $fastest != $master } {
+    $inst swapMaster $twin
+    utl::info FLW 73 "[$inst getName] swapped from $master to $fastest for slew."
+  }
+}
+
 # The global router follows every swap, so its incremental mode is on.
 global_route -start_incremental
 if { $setup_slack < $setup_margin } {
@@ -110,8 +136,9 @@ set swap_script [file join [file dirname [info script]] eco_swap.tcl]
 proc apply_swaps { } {
   exec openroad -no_init -no_splash -threads 1 -exit $::swap_script >@ stdout 2>@ stderr
 }
+set slew_slack [sta::max_slew_check_slack]
+utl::info FLW 79 [format "After threshold swaps: worst slew slack %.1f ps." $slew_slack]
 if { $hold_slack >= 0 && $setup_slack >= 0 } {
-  set slew_slack [sta::max_slew_check_slack]
   if { $slew_slack < 0 } {
     utl::warn FLW 67 [format "Slew stays %.1f ps over its limit: no routing round." [expr {-$slew_slack}]]
   }

@@ -17,32 +17,17 @@ if { ![info exists ::env(ECO_RIPUP_PINS)] } {
 set setup_margin 5
 set hold_margin 5
 
-# slew by threshold swaps
-# The scan enable's nets reach the clock-gate clones over long wires. A new
-# buffer on such a net makes the router reach its hundred SE pins again, and
-# its incremental pin access then stops on DRT-1231. So the driver of a net
-# over its slew limit takes its fastest threshold twin instead, which has the
-# same layout, and the net keeps its wires.
+# threshold swaps
+# flow/eco.tcl has listed the threshold swaps for slew and setup. A cell and
+# its twins share one layout, so they are applied before the edit and their
+# nets keep their wires.
 unset_case_analysis [get_ports scan_en]
-with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set drivers [dict create]
-foreach line [split $slew_report "\n"] {
-  if { [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] } {
-    set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $name]]]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
-    }
-  }
+set file [open $::env(ECO_SWAPS)]
+while { [gets $file line] >= 0 } {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
-foreach inst [dict keys $drivers] {
-  set master [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} fastest
-  set twin [[ord::get_db] findMaster $fastest]
-  if { $twin != "NULL" && $fastest != $master } {
-    $inst swapMaster $twin
-    utl::info FLW 73 "[$inst getName] swapped from $master to $fastest for slew."
-  }
-}
+close $file
 set setup_slack [worst_slack -max]
 
 # cells before the edit

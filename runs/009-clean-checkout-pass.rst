@@ -1,7 +1,7 @@
 Run 009: one make signoff from a clean checkout
 ===============================================
 
-The whole flow ran as one ``make signoff FLOW_HOME=/opt/orfs/flow THREADS=12
+The whole flow ran as one ``make signoff FLOW_HOME=$FLOW_HOME THREADS=12
 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit f2a7474,
 with an empty build folder: synthesis, floorplan and power grid, placement,
 scan stitching, clock tree, global route, detailed route, ECO, final stage,
@@ -288,7 +288,26 @@ What stays open
   91.9 ps at SS: an ingress buffer macro sets the low end (239.6 ps) and a
   sequencer flop the high end (331.5 ps); the flops alone spread 80.6 ps.
 * ``make signoff`` stopped its own checks at the first failure, and ``make
-  -k checks`` ran the rest by hand. The target now runs them with ``-k``.
+  -k checks`` ran the rest by hand. The target now runs them with ``-k``,
+  and ``check-clock`` runs both corners before it fails.
+
+After the run
+-------------
+
+The slew swap belonged with the threshold swaps, which need no routing, not
+in the routing round. ``flow/eco.tcl`` now finds it with the setup swaps and
+lists both, and ``flow/eco_route.tcl`` applies that list before its edit,
+so the swapped cells' nets keep their wires there too. A scratch ECO stage
+on this run's routed database, with the routing round replaced by a stub
+that applies the list and fails, gave::
+
+   [INFO FLW-0073] load_slew10160 swapped from BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_SL for slew.
+   [INFO FLW-0066] Threshold swaps: 5 cells swapped, 0 other changes.
+   [INFO FLW-0079] After threshold swaps: worst slew slack 0.9 ps.
+   [WARNING FLW-0075] The routing round failed: only the threshold swaps are applied, and the misses stay as routed.
+   [INFO FLW-0082] 5 threshold swaps applied; every net keeps its wires.
+
+The final stage and sign-off have not run on it.
 
 Layout picture: runs/009-layout.png (``make picture``). The picture shows
 the same floorplan as run 008: ingress buffers on the west edge, the

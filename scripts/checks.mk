@@ -9,11 +9,14 @@ BUILD ?= build/flow
 # own checks on the final database
 checks: check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset
 
+# Both corners run, and either failing fails the target.
 check-clock:
+	status=0; \
 	CHECK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_REPORT=build/checks/clock_report_SS.txt \
-	  $(CHECK_OPENROAD) scripts/clock_report.tcl
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_CORNER=FF CLOCK_REPORT=build/checks/clock_report_FF.txt \
-	  $(CHECK_OPENROAD) scripts/clock_report.tcl
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
+	exit $$status
 
 check-hold:
 	CHECK_DB=$(BUILD)/6_final.odb $(CHECK_OPENROAD) scripts/hold_buffers.tcl

@@ -66,8 +66,12 @@ The misses now stand in `signoff/pending`, each with its figure:
   `DRT-1231` is not yet established: the run record lists what was ruled
   out.
 * Slew: 320.5 ps at SS and 321.5 ps at FF against 320 ps at two scan enable
-  pins of clock-gate clones in tile 3. The swap of the net's driver that
-  mends it lies in the same routing round.
+  pins of clock-gate clones in tile 3. In run 009 the swap of the net's
+  driver that mends it lay in the same routing round. It is now among the
+  ECO's threshold swaps, which are applied even when the round fails; on
+  run 009's routed database they leave 0.9 ps of slew slack (a scratch ECO
+  stage with the routing round stubbed out), and no full run has used it
+  yet.
 * Clock slew: 61.7 ps against 60 ps at TT at `u_sequencer.batch_done` and
   two more clock pins. No stage after the tree mends clock slew.
 * Clock skew (own check, macro clock pins included): 91.9 ps against 80 ps
@@ -92,8 +96,10 @@ input (`make check-*-bad`).
 
 Not done: in run 009, `make signoff` stopped its own checks at the first
 failing one (clock skew), and `make -k checks` then ran the rest on the
-same database; the target now passes `-k`. The ECO scripts changed after
-run 009 only in the numbers of two of their messages.
+same database; the target now passes `-k`, and `check-clock` runs both
+corners before it fails. After run 009 the ECO stage moved the slew swap
+from its routing round to its threshold swaps (above) and renumbered two
+messages; the final stage and sign-off have not run with that change.
 
 RTL freeze and outline
 ----------------------
