@@ -66,9 +66,17 @@ set_output_delay {*}$cfg_outside -max 1800 $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
 # The scan ports carry nothing while scan_en is 0. They get the egress budget so that the
-# first and last flop of every chain stay timed.
-set_input_delay {*}$core_outside -max 455 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# first and last flop of every chain stay timed. Chains 0 to 14 start at clk_core registers.
+# Chain 15 starts at the register port's clk_cfg registers and reaches the core's after its
+# lockup latch, so scan_in[15] counts from clk_cfg.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 455 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$cfg_outside -max 455 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$core_outside -max 455 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

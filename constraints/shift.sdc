@@ -35,8 +35,16 @@ set core_outside [at_mean_arrival clk_core]
 set cfg_outside [at_mean_arrival clk_cfg]
 
 # scan chains, half the period outside
-set_input_delay {*}$core_outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# Chain 15 starts at the register port's clk_cfg registers, so scan_in[15] counts from
+# clk_cfg and the other scan inputs from clk_core.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 5000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$cfg_outside -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -15,6 +15,13 @@ read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
 }
+# The SDC is read again on the extracted wires, so that the port delays count
+# from the register that they put nearest the mean clock arrival, as at
+# sign-off. The parasitics follow once more for the loads that it sets.
+read_sdc $::env(SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_BUILD)/5_route.spef
+}
 
 proc report_slack { stage } {
   foreach corner {slow fast} {

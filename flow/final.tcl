@@ -31,6 +31,13 @@ write_spef $::env(FLOW_BUILD)/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_BUILD)/6_final.spef
 }
+# The SDC is read again on the extracted wires, so that the port delays count
+# from the register that they put nearest the mean clock arrival, as at
+# sign-off. The parasitics follow once more for the loads that it sets.
+read_sdc $::env(SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_BUILD)/6_final.spef
+}
 
 # timing at both corners
 foreach corner {slow fast} {

@@ -23,6 +23,10 @@ global_route \
   -verbose
 
 # timing on the routes
+# The SDC is read again on these wires, so that the port delays count from
+# the register that they put nearest the mean clock arrival (flow/cts.tcl).
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -51,7 +55,7 @@ set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 # (signal 11 in addDirtyNet).
 source [file join [file dirname [info script]] port_hold.tcl]
 global_route -start_incremental
-repair_port_hold 15 port_hold_grt
+repair_port_hold 20 port_hold_grt
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
