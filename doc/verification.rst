@@ -180,61 +180,82 @@ Surviving mutants
 -----------------
 
 The sign-off's mutants check catches 27 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic. Each of the five survivors
-was applied by hand to a copy of the RTL and run through every bench run,
-and through 53 more runs of the same cases with other seeds. Every bench run
-still passed, and in all these runs the values at every output port matched
-those of the unchanged RTL in every cycle, although the mutated signal itself
-changed in all but mutant 90. No case or check was added for them, because
-none of them reaches a port within a bench run, for the reasons below. These
-are reasons, not proofs of equivalence.
+modules and 18 of the 20 drawn in control logic, which meets its bars of 26
+and 14. Five mutants survive, and no bench check was added for them.
+
+The testbench is also run on the synthesised and final netlists, where the
+hierarchy is flattened, and each mutant is simulated on the RTL as Yosys reads
+it, also flattened. The testbench therefore observes the ports alone, and a
+check on an internal net (a tile's gated clock, a register-file read enable
+or the ``BATCHES`` counter) cannot be part of it. A mutant is caught only
+through a port, and none of these five reaches one.
+
+We applied each survivor by hand to a copy of the RTL and built the testbench
+on it, with probes on the mutated logic added to that copy only. All nine
+bench runs passed for every mutant, and the values at every output port
+matched those of the unchanged RTL at every edge of both clocks. Mutant 1
+was also run against 20 more seeds of each of ``core_reset``, ``cfg_reset``
+and ``registers``, with the same result. In the same runs the probes showed
+that the mutated logic was active. The reasons in the table are arguments, not
+proofs of equivalence.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 62
+   :widths: 8 28 22 42
 
    * - Mutant
      - Change
+     - Seen inside the engine
      - Why no port shows it
    * - 1
      - ``qe_cfg_sync``: ``link_ack`` taken as 1 where the core end of the
        request leaves ``CORE_DISARMED``
-     - While the link is down the core end now steps between
-       ``CORE_DISARMED`` and ``CORE_READY``, but ``CORE_READY`` falls back at
-       once and captures nothing without ``link_ack``. The two designs differ
-       only in the first cycle of ``link_ack``, and only if the request is
-       high then. The clk_cfg end clears ``transfer_request`` no later than it
-       lowers ``link_request``, and ``link_ack`` rises only after the core end
-       has seen ``link_request`` low and then high again. Both bits cross in
-       the same synchroniser, so the request is always low when ``link_ack``
-       rises.
+     - The core end stepped to ``CORE_READY`` while the link was down, 8
+       times in each run with only the first reset, 32 times in
+       ``cfg_reset`` and 140 times in ``core_reset``
+     - ``CORE_READY`` falls back while ``link_ack`` is low and captures
+       nothing, so the two designs differ only if the synchronised transfer
+       request is high in the first cycle of ``link_ack``. At the clk_cfg
+       end, ``transfer_request`` rises only while the link is up, which
+       needs ``link_ack`` seen back through the synchroniser, and falls no
+       later than ``link_request``. Both cross in one synchroniser, so the
+       request is low whenever ``link_ack`` rises, after any reset of either
+       domain.
    * - 18
      - ``qe_sram_schedule``: the schedule macro clocked on the falling edge
        of ``clk_core``
-     - Every input of the macro comes from flops on the rising edge, so the
-       macro sees the same enables, addresses and data, half a cycle earlier.
-       The read is enabled in phase 1 and its data is taken into the step
-       word only at the end of phase 2, when both clockings have delivered
-       the same word. The change is one of timing (half-cycle paths into and
-       out of the macro), which static timing sees and a zero-delay testbench
+     - Not probed
+     - Every macro input comes from rising-edge flops and holds for the
+       whole cycle, so the macro sees the same accesses in the same order,
+       half a cycle earlier. The read data is taken into the step word only
+       at the end of the next cycle, when both clockings have delivered the
+       same word. The change is one of timing (half-cycle paths into and out
+       of the macro), which static timing sees and a zero-delay testbench
        cannot.
    * - 31
      - ``qe_tile`` of ALU 3: the operand B read enabled for a slot that does
        not issue
-     - The extra reads follow a ``step_start`` of a slot that does not
-       issue, while the tile clock runs. Their rows carry no valid bit, so
-       nothing they produce reaches the crossbar, and an issuing slot that
-       names a B register reads it again for each row pair. The data of the
-       extra reads is never used.
+     - Up to 11,746 extra bank B reads in a run, in five of the nine runs
+     - The extra reads belong to a slot that does not issue, so their rows
+       carry no valid bit. A slot that names a B register reads it again for
+       each row pair, and one with a constant, a lane or no B operand does not
+       use the read word. Only power changes.
    * - 90
      - ``qe_sequencer``: bit 23 of ``BATCHES + 1`` stuck at 0
+     - Not reached, since the count reached at most 40
      - The count first needs bit 23 after 2^23 (8,388,608) packets. A batch
        takes at least 64 cycles (L = 1), so that is over 500 million cycles,
-       while all bench runs together take about 165,000. ``BATCHES`` is read
-       only and resets to 0, so no shorter way exists.
+       while all nine bench runs together take about 165,000. ``BATCHES`` is
+       read-only and resets to 0, so no port sets it closer.
    * - 102
      - ``qe_tile`` of ALU 7: ``pipeline_busy`` held at 1
-     - The multiply tile's clock gate stays open. The extra edges come only
-       while no row is in flight and no register file write is due, and they
-       load registers whose outputs are qualified by valid bits that stay 0,
-       or that the next issuing slot loads again. Only power changes.
+     - Tile 7's gated clock ran in every cycle, against 58 to 5,823 edges
+       per run in the unchanged RTL
+     - The extra edges come while no row is in flight and no register-file
+       write is due. They load registers whose outputs are qualified by
+       valid bits that stay 0, or that the next issuing slot loads again.
+       Only power changes.
+
+Mutants 31 and 102 cost power and mutant 18 changes timing, so a check for
+them would have to look inside the engine or at its timing rather than at its
+ports.

@@ -90,7 +90,8 @@ Violation classes
        ``u_ingress.user_q[6]``/SI; -10.0 ps FF rst_core_n to in_tready
      - flow: +8.5 ps SS, +1.4 ps FF on the final database (sign-off below)
      - delay cells on port branches in the tree stage (42 branches,
-       ``FLW-0076``, 2 of them before ``user_q[6]``/SI) and global route (1);
+       ``FLW-0076``, none of them before ``user_q[6]``/SI; see the
+       correction below) and global route (1);
        the reset pins asynchronous in the functional SDC, with the bench's
        reset-release check
    * - Data slew at the clones' SE pins
@@ -239,12 +240,20 @@ list. The figures:
 
 The two hold classes left open have separate causes:
 
-* scan_in[1]. The tree stage gave the port branch two delay cells with
-  20 ps of margin on estimated wires, and the flow read +8.5 ps at SS on
-  the routed database, so the ECO stage saw nothing to do. The sign-off
-  command's extraction gives this one path about 10 ps less. The next run
-  needs more margin on port branches, or the ECO stage should judge port
-  paths with a margin of that size.
+* scan_in[1]. The flow read +8.5 ps at SS on the routed database, so the
+  ECO stage saw nothing to do. This record first said that the tree stage
+  had given the port branch two delay cells and that the sign-off
+  command's extraction gave the path about 10 ps less. Both were wrong.
+  The tree stage's log names no delay cell before ``user_q[6]``/SI, and the
+  sign-off path has only ``scan_input_buffer_1`` between pin and flop. The
+  difference lies in the reference register: the SDC takes the register
+  nearest the mean clock arrival from the arrivals that the timer has when
+  it is read, and the flow's stages read it before their parasitics. On
+  this run's final database the flow's register came out 8.96 ps late
+  once the SPEF was read (+8.46 ps at SS); with the SDC read after the
+  SPEF the same path reads -0.50 ps (sign-off, one corner at a time:
+  -1.1 ps). Run 013 reads the SDC again in every stage once its
+  wires are estimated or extracted.
 * rst_cfg_n in shift. The functional SDC now takes hold off the reset
   pins, and the flow repairs with the functional SDC alone, so the
   shift-mode check of the same path, still present in shift.sdc, lost the
