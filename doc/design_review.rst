@@ -91,7 +91,10 @@ testbench (doc/verification.rst) unless another check is named.
      - FF hold at the macro pins after the clock tree, and the project's
        hold-buffer area and skew scripts. Since run 012 each macro clock pin
        has its own gate clone, and the per-group clock report
-       (scripts/clock_report.tcl) lists every macro against the flops
+       (scripts/clock_report.tcl) lists every macro against the flops. In
+       run 013 all 37 macro clock pins lay inside the flops' window (skew
+       43.7 ps at SS, 28.7 ps at FF) and FF hold at the macro inputs was
+       met (+1.3 ps at the least)
    * - R9
      - The feed points of the power grid were unstated, though they decide
        whether the 3% static drop is met.

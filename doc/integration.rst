@@ -4,18 +4,17 @@ Gorham-QE integration notes
 Gorham-QE is one expression-evaluation engine of the query accelerator, and
 the chip carries sixteen of them between its scan front end and its
 aggregation units. Each engine is a flat ASAP7 block with 21 SRAM macros and
-75,160 standard cells after the flow (run 009), built for a 1.1 GHz core
+76,042 standard cells after the flow (run 013), built for a 1.1 GHz core
 clock (909 ps) and timed at SS, 0.63 V, 100 C. Batches come from the fabric
 router on a 256-bit AXI4-Stream at the south-west, results leave for an
 aggregation unit on a second 256-bit stream at the east, and a 250 MHz
 register port on the north edge loads schedules and reads status.
 
-The engine is not signed off. Figures here come from run 009, one
-``make signoff`` from a clean checkout of commit f2a7474, unless another run
-is named, and its misses are listed under Open items. We measured nothing
-new for these notes. What is seen at the ports is specified in the Gorham-QE
-interface, and the floorplan's positions and derivations are in Gorham-QE
-floorplan and power grid.
+The engine is signed off, as release 1.0 (commit 3245984, tag ``v1.0``).
+Figures here come from run 013, one ``make signoff`` from a clean checkout
+of that commit, which gave ``SIGNOFF PASS``. What is seen at the ports is
+specified in the Gorham-QE interface, and the floorplan's positions and
+derivations are in Gorham-QE floorplan and power grid.
 
 Outline and pins
 ----------------
@@ -132,12 +131,12 @@ outside budget.
      - 2.17 ns
    * - ``scan_in``, ``scan_out`` in functional mode
      - in, out
-     - clk_core
+     - clk_core, and clk_cfg for ``scan_in[15]``
      - 455 ps, 0
      - idle while ``scan_en`` is 0
    * - ``scan_in``, ``scan_out`` in shift
      - in, out
-     - clk_core at 10 ns
+     - clk_core at 10 ns, and clk_cfg for ``scan_in[15]``
      - 5 ns, 0
      - 4.97 ns
    * - ``rst_core_n``, ``rst_cfg_n``
@@ -149,15 +148,15 @@ outside budget.
 Every budget counts from the mean arrival of the engine's clock at its
 registers, not from the clock pin. The SDC takes that reference from the
 built tree, and sign-off holds the registers on port paths close to it. In
-run 009 the mean arrival of clk_core was 279.4 ps after the pin at SS, and
-the port registers lay within 23.2 ps of it (45.5 ps allowed). For the
+run 013 the mean arrival of clk_core was 289.0 ps after the pin at SS, and
+the port registers lay within 18.5 ps of it (45.5 ps allowed). For the
 budgets to hold, the chip must clock each neighbour's port registers at that
 mean arrival, and the neighbour's clock-to-output or setup and the wire to
 the pin must fit in its outside budget. The minimum delays are 0, so the
 engine's hold at its inputs assumes that no input changes before the mean
 arrival, and its outputs change no earlier than that. The register port
-counts from the mean arrival of clk_cfg at its flops in the same way, for
-which run 009's record gives no figure.
+counts from the mean arrival of clk_cfg at its flops in the same way, 123.1
+ps at SS in run 013, with its port registers within 12.7 ps of it.
 
 The SDC also assumes a BUFx8_ASAP7_75t_L driving each clock pin, a
 BUFx4_ASAP7_75t_L driving every other input and 10 fF on every output, so
@@ -196,72 +195,55 @@ Clock, hold and slew figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures change with every run, so they stand together in this one
-table. All are run 009's, on its final database with extracted parasitics.
+table. All are run 013's, on its final database with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run 009
+     - Run 013
      - Measured by
    * - Mean ``clk_core`` arrival at the registers
      -
-     - 279.4 ps at SS
+     - 289.0 ps at SS, 220.7 ps at TT, 182.8 ps at FF
      - ``signoff`` clocks
    * - Port registers from that mean
      - 45.5 ps
-     - 23.2 ps at SS
+     - 18.5 ps at SS
      - ``signoff`` clocks
    * - Insertion delay, pin to the latest flop or macro clock pin
      - 350 ps
-     - 331.5 ps at SS, 221.0 ps at FF
+     - 318.3 ps at SS, 202.7 ps at FF
      - scripts/clock_report.tcl
    * - Skew, macro clock pins included
      - 80 ps
-     - **91.9 ps at SS, missed** (239.6 ps at an ingress buffer to 331.5 ps
-       at a sequencer flop), 68.6 ps at FF, estimate. The sign-off's own
-       figure is 75.0 ps at SS
+     - 43.7 ps at SS (274.5 ps at a tile 2 flop to 318.3 ps), 28.7 ps at FF,
+       estimate. The sign-off's own figure is 45.6 ps at SS
      - scripts/clock_report.tcl
    * - Clock slew
      - 60 ps at TT
-     - **61.7 ps at 3 clock pins, missed**
+     - 55.0 ps
      - ``signoff`` clocks
    * - Setup slack
      - at least 0
-     - +11.6 ps at SS, +124.5 ps at TT, +177.2 ps at FF
+     - +8.67 ps at SS, +134.9 ps at TT, +189.8 ps at FF
      - ``signoff`` slack
    * - Hold slack
      - at least 0
-     - **-12.1 ps at SS, -9.4 ps at TT and FF, missed**, from ``scan_in[1]``
-       to ``u_ingress.user_q[6]``/SI in both modes
-     - ``signoff`` slack
-   * - Output hold from ``rst_core_n`` to ``in_tready``
-     - at least 0
-     - **-10.0 ps at FF, missed**
+     - +5.0 ps at SS, +5.6 ps at TT, +1.3 ps at FF, in both modes; the
+       worst at a schedule SRAM data input (estimate)
      - ``signoff`` slack
    * - Data slew
      - 320 ps
-     - **320.5 ps at SS, 321.5 ps at FF, missed**, at two scan enable pins of
-       clock gate clones in tile 3
+     - met at every corner in both modes
      - ``signoff`` electrical
    * - Hold buffers
      - 10% of standard-cell area
-     - 5.36% (7,983 cells, 582.0 um2), estimate
+     - 5.06% (7,619 cells, 555.4 um2), estimate
      - scripts/hold_buffers.tcl
 
-Run 012 (runs/012-closure-run.rst) has since moved these figures: mean
-``clk_core`` arrival 298.1 ps at SS, port registers within 19.2 ps of it,
-insertion 327.6 ps at SS and 220.3 ps at FF, skew with the macro pins
-88.6 ps at SS (missed, at the register files' wclk pins) and 66.1 ps at FF,
-clock slew 52.7 ps at TT, setup +5.55 ps at SS, hold -1.1 ps at SS in func
-at scan_in[1] and -14.6 ps at FF in shift at rst_cfg_n (both missed), data
-slew met, hold buffers 5.10%. The pin list and clock report of that run are
-committed in runs/012-handoff/.
-
-Run 009 still checked hold from the reset pins. The functional SDC has since
-taken hold checks off them (see Resets), so the ``rst_core_n`` row no longer
-applies in that mode.
+The pin list and clock report of run 013 are committed in runs/013-handoff/.
 
 Resets
 ------
@@ -337,7 +319,7 @@ held at 0, and ``scan_in`` is ignored.
 
    * - Chain
      - Ports
-     - Flops (run 009)
+     - Flops (run 013)
      - Clock
    * - 0 to 14
      - ``scan_in[k]`` to ``scan_out[k]``
@@ -359,7 +341,7 @@ The scan flops (SDFH) have only an inverted output, and the latch does not
 invert, so ``scan_out[k]`` shows the bit that entered the chain as many cycles
 earlier as the chain has flops, inverted when that number is odd.
 scripts/scan_chains.tcl writes each chain's length and polarity for a given
-database. In run 009 the shift simulation passed through all 16 chains on the
+database. In run 013 the shift simulation passed through all 16 chains on the
 final netlist, in 1,652 cycles.
 
 The lockup latch, ``scan_lockup_latch`` (DLLx1), joins the register port's
@@ -370,8 +352,10 @@ port's, so a bit launched on a rising edge moves on behind the latch only at
 the falling edge, 5 ns later. That gives the first core flop half a shift
 cycle each for hold and setup. The shift SDC times both clocks as one 10 ns
 clock with their edges together at the pins, so the chip must drive
-``clk_core`` and ``clk_cfg`` from one source during shift. In shift the
-functional ports keep their functional budgets.
+``clk_core`` and ``clk_cfg`` from one source during shift. Chain 15 begins
+at register port flops, so both SDCs time ``scan_in[15]`` from the mean
+arrival of ``clk_cfg`` and the other scan inputs from that of ``clk_core``.
+In shift the functional ports keep their functional budgets.
 
 Power
 -----
@@ -417,10 +401,10 @@ sources of the sign-off configuration.
 
 The static drop is computed at the workload's power as the sign-off command
 reports it for each instance. For the macros that power rests on the
-abstract models and comes to 125.7 mW of the engine's 150.4 mW at TT, about
-three times the plan's full-load figures below. In run 009 the drop was
-2.30% on VDD (16.1 mV, at the B bank of tile 0's register file) and 2.07% on
-VSS, against 3% for each rail. All of these figures are estimates.
+abstract models and comes to 125.7 mW of the engine's 152.9 mW at TT, about
+three times the plan's full-load figures below. In run 013 the drop was
+2.31% on VDD (16.2 mV, at the B bank of tile 0's register file) and 2.08% on
+VSS (14.5 mV), against 3% for each rail. All of these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +412,7 @@ VSS, against 3% for each rail. All of these figures are estimates.
    * - Macro
      - Count
      - Plan's full load, each
-     - Sign-off, each (run 009)
+     - Sign-off, each (run 013)
    * - fakeregfile_64x64
      - 16
      - 1.5 mW
@@ -464,16 +448,16 @@ models and are estimates:
   macros' 50 ps hold at every corner, and so the delay cells placed for it
   and the hold-buffer figure that counts them
 * the clock arrival at the 37 macro clock pins, and with it the skew with
-  macro pins included (91.9 ps at SS and 68.6 ps at FF in run 009)
-* the static IR drop (2.30% and 2.07%) and the power (150.4 mW) of run 009
+  macro pins included (43.7 ps at SS and 28.7 ps at FF in run 013)
+* the static IR drop (2.31% and 2.08%) and the power (152.9 mW) of run 013
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the final database into the
 build folder. The exact names are those the Makefile gives, and this table is
-the one place to correct them. The views are only as good as that database,
-and until the engine signs off it carries the misses under Open items.
+the one place to correct them. Release 1.0's views come from run 013's
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -519,25 +503,16 @@ and until the engine signs off it carries the misses under Open items.
 Open items
 ----------
 
-Run 009's verdict was ``SIGNOFF FAIL`` on slack, clocks and electrical, and
-each miss stands on the pending list with its figure.
+The engine has nothing open: run 013 passed every check of the
+sign-off command and of the project. Two margins are thin, and the chip
+team should know them.
 
-* Hold at ``u_ingress.user_q[6]``/SI from ``scan_in[1]``. The ECO's routing
-  round puts delay cells on that port branch, but its detailed route stops on
-  ``DRT-1231`` at the scan enable pins of two flops that it did not touch.
-  The cause is not yet established, and the record of run 009 lists what has
-  been ruled out.
-* Data slew at the scan enable pins of two clock gate clones in tile 3. The
-  driver swap that mends it is now among the ECO's threshold swaps, which
-  leave 0.9 ps of slew slack on run 009's routed database, and no full run
-  has used it yet.
-* Clock slew of 61.7 ps at TT at three clock pins, the worst at
-  ``u_sequencer.batch_done``. No stage after the tree mends clock slew.
-* Clock skew of 91.9 ps at SS with the macro pins included. The flops alone
-  spread 80.6 ps, so the flop tree misses the limit too.
-* Output hold from ``rst_core_n`` to ``in_tready``, 10.0 ps short at FF.
-  Run 009 checked hold on the reset pins and predates the functional SDC's
-  exception for them.
+* Hold at FF is +1.3 ps, at a data input of the schedule SRAM, and rests on
+  the macros' typical-only views. Flat timing of the chip, with both
+  netlists and every block's parasitics, may read hold inside a block a few
+  picoseconds worse than the block's own sign-off.
+* Setup at SS has 8.67 ps of room, on the multiplier operand select of
+  tile 7.
 
 These points concern the chip as well.
 
