@@ -231,8 +231,8 @@ table. All are run 013's, on its final database with extracted parasitics.
      - ``signoff`` slack
    * - Hold slack
      - at least 0
-     - +5.0 ps at SS, +5.6 ps at TT, +1.3 ps at FF, in both modes; the
-       worst at a schedule SRAM data input (estimate)
+     - +5.0 ps at SS and +5.6 ps at TT at an ingress validity flop, +1.3 ps
+       at FF at a schedule SRAM data input (estimate), in both modes
      - ``signoff`` slack
    * - Data slew
      - 320 ps

@@ -129,9 +129,11 @@ Before and after
      - 153.9 mW
      - 152.9 mW, 10.2 mW of it clock, 125.7 mW macros
 
-The worst hold at every corner now lies at macro data inputs, not at a
-port: ``u_sequencer.g_bank[0].u_schedule.u_macro/wd_in[100]`` at +1.29 ps
-at FF, with the typical-only macro views behind it (an estimate).
+No port path is among the worst hold paths any more. At sign-off the least
+hold slack is +5.0 ps at SS and +5.6 ps at TT at
+``u_ingress.g_validity[0].g_group[99].bits[0]``, and +1.29 ps at FF at
+``u_sequencer.g_bank[0].u_schedule.u_macro/wd_in[100]``, with the
+typical-only macro views behind it (an estimate).
 
 Clock skew
 ----------

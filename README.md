@@ -9,7 +9,7 @@ logic, one multiply), and sends result columns and a per-row selection bitmap
 out on a second 256-bit stream. It is built flat in ASAP7 at 1.1 GHz
 (909 ps), with 21 SRAM macros and about 65,000 standard cells.
 
-![Final layout of release 1.0 (run 013) by cell kind (logic green, flops blue, clock cells red, hold buffers orange, macros grey): ingress buffers at the west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east](runs/013-layout.png)
+![Final layout of release 1.0 (run 013) by cell kind (logic green, flops blue, clock cells red, hold buffers orange, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east](runs/013-layout.png)
 
 Targets and results
 -------------------
@@ -21,7 +21,7 @@ power and IR drop.
 | Target (from the requirements) | Limit | Measured | Where |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | setup slack +8.67 ps at SS (+134.9 ps at TT, +189.8 ps at FF) on extracted parasitics | `signoff` slack |
-| Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +5.0 ps at SS, +5.6 ps at TT, +1.3 ps at FF, in both modes (worst at a schedule SRAM data input, an estimate) | `signoff` slack |
+| Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +5.0 ps at SS, +5.6 ps at TT (both at an ingress validity flop), +1.3 ps at FF (at a schedule SRAM data input, an estimate), in both modes | `signoff` slack |
 | Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | `signoff` bench, workload run |
 | Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | `signoff` bench and goals |
 | Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes; the Liberty views leave 108.6 ps or more of setup room at every input at SS | `signoff` sdc, `make check-liberty` |
@@ -55,9 +55,9 @@ and every project check after it passed. `signoff run
 signoff/qe_engine.toml --release` then passed on the same build
 (`SIGNOFF PASS qe_engine: 29 passed`, the record check among them). Run 013
 is both the closure run and the release run: no second full run was made
-after closure ended. The commits
-after the tag change only the run records, the documents and the pending
-list; none of them is an input to a built result. runs/013-signoff-pass.rst
+after closure ended. The commits after the tag change only the run
+records, the documents and the pending list; none of them is an input to a
+built result. runs/013-signoff-pass.rst
 is the record of the run.
 
 Nothing is on the pending list. Run 013 closed what run 012 had left
