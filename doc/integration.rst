@@ -10,11 +10,13 @@ router on a 256-bit AXI4-Stream at the south-west, results leave for an
 aggregation unit on a second 256-bit stream at the east, and a 250 MHz
 register port on the north edge loads schedules and reads status.
 
-The engine is signed off, as release 1.0 (commit 3245984, tag ``v1.0``).
-Figures here come from run 013, one ``make signoff`` from a clean checkout
-of that commit, which gave ``SIGNOFF PASS``. What is seen at the ports is
-specified in the Gorham-QE interface, and the floorplan's positions and
-derivations are in Gorham-QE floorplan and power grid.
+The engine is signed off as release 1.0, built from commit 3245984. The
+repository carries no tags, and the Gorham-QE README, section Releases,
+lists each release with its commits and tool versions. Figures here come
+from run 013, one ``make signoff`` from a clean checkout of that commit,
+which gave ``SIGNOFF PASS``. What is seen at the ports is specified in the
+Gorham-QE interface, and the floorplan's positions and derivations are in
+Gorham-QE floorplan and power grid.
 
 Outline and pins
 ----------------
@@ -302,8 +304,14 @@ handshake rising only from its own register, which the synchronised reset
 holds at 0 for two ``clk_core`` edges after the release, so no edge samples
 a handshake that the reset pin raised. The testbench checks this after
 every release of ``rst_core_n`` (failure message "within two clk_core edges
-of a rst_core_n release"). In shift mode the reset pins are bounded by one
-shift period, and hold from them stays checked.
+of a rst_core_n release").
+
+In shift mode the reset pins are bounded by one shift period, and hold from
+them is not checked either. The pins are as asynchronous in shift as in the
+functional mode, and the shift SDC assumes that the tester holds both
+inactive while it shifts, so a hold check from them means nothing. The
+tester must therefore hold both ``rst_core_n`` and ``rst_cfg_n`` inactive
+(high) for the whole of every shift.
 
 Scan
 ----
@@ -400,39 +408,48 @@ on VSS. ``make feed-points`` prints them, and they stand as the power
 sources of the sign-off configuration.
 
 The static drop is computed at the workload's power as the sign-off command
-reports it for each instance. For the macros that power rests on the
-abstract models and comes to 125.7 mW of the engine's 152.9 mW at TT, about
-three times the plan's full-load figures below. In run 013 the drop was
-2.31% on VDD (16.2 mV, at the B bank of tile 0's register file) and 2.08% on
-VSS (14.5 mV), against 3% for each rail. All of these figures are estimates.
+reports it for each instance. To each macro's power from its abstract
+model, the sign-off configuration adds the plan's full-load figure for that
+macro. In run 013 the engine drew 152.9 mW at TT. The macros took 125.7 mW
+of it, which is 83.7 mW from their abstract models and 42.0 mW of the
+plan's figures, and the rest of the engine took 27.2 mW, 10.2 mW of it
+clock power. The drop was 2.31% on VDD (16.2 mV, at the B bank of tile 0's
+register file) and 2.08% on VSS (14.5 mV), against 3% for each rail. All of
+these figures are estimates, because they rest on the abstract SRAM models.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Count
-     - Plan's full load, each
-     - Sign-off, each (run 013)
+     - Abstract model, each (mW, run 013)
+     - Plan's full load, each (mW)
+     - In the IR analysis, each (mW)
    * - fakeregfile_64x64
      - 16
-     - 1.5 mW
-     - 4.4 mW
+     - 4.38
+     - 1.5
+     - 5.88
    * - fakeram_256x128
      - 2
-     - 4 mW
-     - 3.1 mW
+     - 3.09
+     - 4.0
+     - 7.09
    * - fakeram7_64x256
      - 1
-     - 4 mW
-     - 3.1 mW
+     - 3.10
+     - 4.0
+     - 7.10
    * - fakeram_256x64
      - 2
-     - 3 mW
-     - 2.2 mW
+     - 2.17
+     - 3.0
+     - 5.17
    * - All macros
      - 21
-     - 42 mW
-     - 125.7 mW
+     - 83.7
+     - 42.0
+     - 125.7
 
 Estimates
 ---------

@@ -231,4 +231,5 @@ run 013's runs/signoff.csv in place, in about 33 minutes::
 
 The clone's pending list still held the two rows of the project's own
 checks that 3245984 carried, which name no item of the sign-off command;
-the pending list is empty since. The commit is tagged ``v1.0``.
+the pending list is empty since. Tags do not reach the repository, so the
+README's table of releases names the commit instead.

@@ -33,20 +33,20 @@ power and IR drop.
 | Clock insertion delay, corner pin to every flop and macro clock pin | at most 350 ps | 318.3 ps at SS, 202.7 ps at FF | `scripts/clock_report.tcl`, final database with its parasitics |
 | Clock skew, macro pins included | at most 80 ps | 43.7 ps at SS, 28.7 ps at FF (the sign-off command's own figure: 45.6 ps) | as above |
 | Hold buffers | at most 10% of cell area | 5.06% (7,619 cells, 555.4 um2) | `scripts/hold_buffers.tcl` |
-| Static IR drop | at most 3% a rail | 2.31% (16.2 mV) at the register files (estimate, on the macro power that the abstract models give) | `signoff` ir |
+| Static IR drop | at most 3% a rail | 2.31% (16.2 mV) at the register files (estimate, at the power of the row below) | `signoff` ir |
 | Slew | 320 ps (Liberty) | met at every corner in both modes | `signoff` electrical |
 | Clock slew | 60 ps at TT | 55.0 ps | `signoff` clocks |
 | Scan | at most 16 chains, within 10% | 16 chains of 817 to 818 flops; shift simulation passes through all 16 on the final netlist (1,652 cycles) | `scripts/scan_chains.tcl`, `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown | 688 samples, none unknown | `scripts/reset_xcheck.sh` |
 | Mutants, coverage | 85% and 70% caught; 90% lines and branches | 90% and 90%; 98.9% lines, 98.7% branches | `signoff` mutants and coverage |
-| Power at TT (estimate) | none set | 152.9 mW, 125.7 mW of it in the macros' abstract models | `signoff` power |
+| Power at TT (estimate) | none set | 152.9 mW. The macros take 125.7 mW, which is 83.7 mW from their abstract models and 42.0 mW of the plan's full-load figures that the sign-off configuration adds to them. The rest of the engine takes 27.2 mW, 10.2 mW of it clock power | `signoff` power |
 
 Status
 ------
 
-The engine is signed off. Release 1.0 is commit 3245984, tagged `v1.0`.
-Run 013, one `make signoff` from a clean checkout of that commit with an
-empty build folder at 12 threads, ended in
+The engine is signed off as release 1.0, built from commit 3245984 (see
+Releases below). Run 013, one `make signoff` from a clean checkout of that
+commit with an empty build folder at 12 threads, ended in
 
     SIGNOFF PASS qe_engine: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
@@ -55,7 +55,7 @@ and every project check after it passed. `signoff run
 signoff/qe_engine.toml --release` then passed on the same build
 (`SIGNOFF PASS qe_engine: 29 passed`, the record check among them). Run 013
 is both the closure run and the release run: no second full run was made
-after closure ended. The commits after the tag change only the run
+after closure ended. The commits after 3245984 change only the run
 records, the documents and the pending list; none of them is an input to a
 built result. runs/013-signoff-pass.rst
 is the record of the run.
@@ -96,6 +96,34 @@ Known weaknesses, none of them a miss:
 * Five mutants survive; the Gorham-QE verification plan, section Surviving
   mutants, gives what was run on each and why the port-only bench cannot
   see them.
+
+Releases
+--------
+
+The repository carries no tags, so each release is named here by two
+commits: the one whose build inputs made its run, and the one whose
+runs/signoff.csv holds that run's figures. Run 013's record does not state
+its tool versions, so the table gives the versions installed now as well.
+
+| Release | Build inputs | Figures in runs/signoff.csv | Run | OpenROAD | ORFS | signoff |
+|---|---|---|---|---|---|---|
+| 1.0 | 3245984 | 070e8e9 | 013 | not recorded (26Q2 installed now) | not recorded (the installed copy states no version) | not recorded (1.6d installed now) |
+| 1.1, not yet released | 3245984 for the 1.0 database, and the hold ECO | none yet | not yet made | | | |
+
+To rebuild release 1.0 and run its release bars, we check out its build
+commit in a fresh clone, so that the build folder starts empty, and run the
+flow at 12 threads. The release runs are pinned at 12 threads because the
+layout differs at any other count, and the Makefile of 3245984 defaults to
+8. The release bars compare the run's figures with runs/signoff.csv, which
+at 3245984 still holds run 012's, so run 013's file is brought in from
+070e8e9 before them. From the project's root:
+
+    git clone . /work/gorham-qe-1.0
+    cd /work/gorham-qe-1.0
+    git checkout 3245984
+    make signoff THREADS=12 SIGNOFF_JOBS=8
+    git checkout 070e8e9 -- runs/signoff.csv
+    signoff run signoff/qe_engine.toml --release -j 10 --out build/signoff/release
 
 RTL freeze and outline
 ----------------------
