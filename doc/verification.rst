@@ -181,7 +181,8 @@ Surviving mutants
 
 The sign-off's mutants check catches 27 of the 30 mutants drawn over all
 modules and 18 of the 20 drawn in control logic, which meets its bars of 26
-and 14. Five mutants survive, and no bench check was added for them.
+and 14. Five mutants survive the testbench, which stays port-only. A
+white-box check of our own, described below the table, shows each of them.
 
 The testbench is also run on the synthesised and final netlists, where the
 hierarchy is flattened, and each mutant is simulated on the RTL as Yosys reads
@@ -257,5 +258,122 @@ proofs of equivalence.
        Only power changes.
 
 Mutants 31 and 102 cost power and mutant 18 changes timing, so a check for
-them would have to look inside the engine or at its timing rather than at its
-ports.
+them has to look inside the engine rather than at its ports.
+
+White-box check
+~~~~~~~~~~~~~~~
+
+``make check-intent`` builds the testbench top ``qe_engine_tb`` with the
+checkers in ``tb/intent/``, which ``bind`` attaches to the RTL modules.
+Nothing is added to rtl/, and the testbench files are not changed. The target
+runs the nine bench runs on the RTL with Verilator, as the testbench is run,
+and writes only under ``build/intent/``. It is not part of the sign-off's
+bench, and it does not run on the netlists, whose flattened names the binds
+cannot reach.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Check
+     - Rule
+     - Antecedent
+   * - ``regfile_read_without_issue``
+     - At each edge of a tile's register-file clock, bank A or B is read only
+       in the eight issue cycles of a slot that issues (live, not ``NOP``,
+       with a destination) and names a register for that operand. Every tile
+       and both banks are checked
+     - A bank read
+   * - ``tile_clock_without_work``
+     - A tile's gated clock rises at a clk_core edge only when, at that edge
+       or the one before, the tile is in reset, starts an issuing slot, holds
+       a valid row in a pipeline stage, or has a register-file write on its
+       way or pending (or ``scan_en`` is high). The one edge after the work
+       ends clears the last valid bit
+     - A rising edge of the gated clock
+   * - ``tile_clock_stopped_with_work``
+     - Out of reset, a tile's gated clock rises at every edge at which the
+       tile starts an issuing slot, holds a valid row, or has a write arriving
+       or pending
+     - An edge with such work
+   * - ``core_ready_without_link``
+     - The core end of the register request leaves ``CORE_DISARMED`` only
+       while ``link_ack`` is high
+     - A step out of ``CORE_DISARMED``
+   * - ``macro_clock_off_edge``
+     - Each of the 37 clock pins of the 21 macros rises and falls with the
+       clock of its wrapper: ``clk_core`` for the schedule SRAM and the
+       ingress buffers, the unit's or tile's gated clock for the others. The
+       pins of the schedule SRAM and the ingress buffers are also held
+       against the engine's ``clk_core`` input, so an inverted clock fails
+       whether it is in the wrapper or in the unit above it
+     - A rising edge of a macro clock pin
+   * - ``batches_step_not_one``
+     - ``BATCHES`` steps by exactly one, modulo 2^32, at each completed
+       packet, returns to 0 in reset, and holds otherwise
+     - A completed packet
+   * - ``batches_carry_into_bit_23``
+     - A cover with no assertion of its own: a packet completes while bits
+       22 to 0 of ``BATCHES`` are all ones
+     - Such a packet
+
+A failing assertion prints the instance and time, then its fixed message
+(``INTENT FAIL`` and the check's name) on a line of its own, and stops its
+run. At the end of a run every check prints how often it was evaluated and
+how often its antecedent held, and the target adds these up over the nine
+runs. A check whose antecedent never held fails the target as vacuous, and so
+does a run that stops early, lacks ``BENCH PASS``, or was built with its
+assertions switched off. A clean target ends with a line of the form
+``INTENT PASS 7 checks evaluated in 9 runs, antecedents fired: ...`` that gives
+each check's count.
+
+``BATCHES`` first needs bit 23 after 2^23 packets, so the workload run is also
+a white-box test. Its plusarg ``+intent_batches_from=8388605`` sets the count
+three packets short of bit 23 after the core reset, and subtracts the same
+offset once bit 23 is set, so the testbench still reads 40 at the end. The
+checker takes both deposits into the count it expects.
+
+Each survivor is a patch in ``tests/faults/`` that applies the mutant to rtl/,
+and a ``[[fault]]`` in signoff/qe_engine.toml whose command is
+``make check-intent`` and whose expected message is that of its assertion.
+The sign-off's faults check thus shows each assertion failing on its mutant.
+In our runs of the target on each patched copy, the runs below failed and the
+other runs passed.
+
+.. list-table:: Survivors under the white-box check
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - Mutant
+     - Fault
+     - Failing check
+     - Failing runs
+   * - 1
+     - ``core_ready_without_link.patch``
+     - ``core_ready_without_link``
+     - All nine, just after the first core reset
+   * - 18
+     - ``schedule_clock_falling_edge.patch``
+     - ``macro_clock_off_edge``
+     - All nine, at the first edge of ``clk_core``
+   * - 31
+     - ``tile_read_without_issue.patch``
+     - ``regfile_read_without_issue``
+     - ``random_a``, ``random_b``, ``registers``, ``review`` and
+       ``cfg_reset``
+   * - 90
+     - ``batches_bit_23_stuck.patch``
+     - ``batches_step_not_one``
+     - ``workload``, at the carry into bit 23
+   * - 102
+     - ``tile_clock_always_on.patch``
+     - ``tile_clock_without_work``
+     - All nine, at the first idle cycle of tile 7
+
+A sixth fault, ``tile_clock_misses_issue.patch``, leaves an idle tile's gate
+closed at the ``step_start`` of an issuing slot. It fails
+``tile_clock_stopped_with_work``, the one assertion that no survivor reaches.
+The patches for mutants 31 and 102 name ALU 3 and ALU 7 by the tile's
+``INDEX``, because the sign-off's mutants are drawn in the flattened design,
+one instance at a time. The five mutants still count as survivors in the
+sign-off's mutants check, which runs the testbench alone.

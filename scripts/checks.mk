@@ -3,36 +3,39 @@
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 3 -exit
 BAD := build/checks/bad
 BUILD ?= build/flow
+FINAL_DIR ?= $(BUILD)
+CHECKS_OUT ?= build/checks
 
 .PHONY: checks check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset
 
 # own checks on the final database
+# FINAL_DIR=build/eco and CHECKS_OUT=build/eco/checks run them on the hold ECO's.
 checks: check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset
 
 # Both corners run, and either failing fails the target.
 check-clock:
 	status=0; \
-	CHECK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_REPORT=build/checks/clock_report_SS.txt \
+	CHECK_DB=$(FINAL_DIR)/6_final.odb CLOCK_SPEF=$(FINAL_DIR)/6_final.spef CLOCK_REPORT=$(CHECKS_OUT)/clock_report_SS.txt \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
-	CHECK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_CORNER=FF CLOCK_REPORT=build/checks/clock_report_FF.txt \
+	CHECK_DB=$(FINAL_DIR)/6_final.odb CLOCK_SPEF=$(FINAL_DIR)/6_final.spef CLOCK_CORNER=FF CLOCK_REPORT=$(CHECKS_OUT)/clock_report_FF.txt \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	exit $$status
 
 check-hold:
-	CHECK_DB=$(BUILD)/6_final.odb $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+	CHECK_DB=$(FINAL_DIR)/6_final.odb $(CHECK_OPENROAD) scripts/hold_buffers.tcl
 
 check-vt:
-	CHECK_DB=$(BUILD)/6_final.odb $(CHECK_OPENROAD) scripts/vt_share.tcl
+	CHECK_DB=$(FINAL_DIR)/6_final.odb $(CHECK_OPENROAD) scripts/vt_share.tcl
 
 check-utilisation:
 	CHECK_DB=$(BUILD)/2_floorplan.odb $(CHECK_OPENROAD) scripts/utilisation.tcl
-	CHECK_DB=$(BUILD)/6_final.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb $(CHECK_OPENROAD) scripts/utilisation.tcl
+	CHECK_DB=$(FINAL_DIR)/6_final.odb FLOORPLAN_DB=$(BUILD)/2_floorplan.odb $(CHECK_OPENROAD) scripts/utilisation.tcl
 
 check-scan-chains:
-	CHECK_DB=$(BUILD)/6_final.odb CHAIN_FILE=build/checks/scan_chains.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	CHECK_DB=$(FINAL_DIR)/6_final.odb CHAIN_FILE=$(CHECKS_OUT)/scan_chains.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
 
 check-scan-shift: check-scan-chains
-	SCAN_DB=$(BUILD)/6_final.odb CHAIN_FILE=build/checks/scan_chains.txt scripts/scan_shift.sh
+	SCAN_DB=$(FINAL_DIR)/6_final.odb CHAIN_FILE=$(CHECKS_OUT)/scan_chains.txt SCAN_BUILD=$(CHECKS_OUT)/scan scripts/scan_shift.sh
 
 check-reset:
 	scripts/reset_xcheck.sh
@@ -101,7 +104,7 @@ check-scan-chains-bad:
 	  '$$pin disconnect' \
 	  '$$pin connect [[$$block findBTerm {scan_in[0]}] getNet]' \
 	  'write_db $(BAD)/scan_fork.odb' \
-	  | $(CHECK_OPENROAD) -db $(BUILD)/6_final.odb
+	  | $(CHECK_OPENROAD) -db $(FINAL_DIR)/6_final.odb
 	! CHECK_DB=$(BAD)/scan_fork.odb CHAIN_FILE=$(BAD)/scan_fork_chains.txt \
 	  $(CHECK_OPENROAD) scripts/scan_chains.tcl > $(BAD)/scan_chains.log
 	grep '^FAIL scan_stitching [0-9]' $(BAD)/scan_chains.log
@@ -109,8 +112,8 @@ check-scan-chains-bad:
 # one scan input tied to scan_en in the final netlist
 check-scan-shift-bad:
 	@mkdir -p $(BAD)
-	CHECK_DB=$(BUILD)/6_final.odb CHAIN_FILE=$(BAD)/scan_chains.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
-	echo 'write_verilog $(BAD)/scan_good.v' | $(CHECK_OPENROAD) -db $(BUILD)/6_final.odb
+	CHECK_DB=$(FINAL_DIR)/6_final.odb CHAIN_FILE=$(BAD)/scan_chains.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	echo 'write_verilog $(BAD)/scan_good.v' | $(CHECK_OPENROAD) -db $(FINAL_DIR)/6_final.odb
 	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(BAD)/scan_good.v > $(BAD)/scan_tied.v
 	! SCAN_NETLIST=$(BAD)/scan_tied.v CHAIN_FILE=$(BAD)/scan_chains.txt SCAN_BUILD=$(BAD)/scan \
 	  scripts/scan_shift.sh > $(BAD)/scan_shift.log

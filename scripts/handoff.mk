@@ -3,8 +3,9 @@
 BUILD ?= build/flow
 HANDOFF ?= build/handoff
 HANDOFF_BAD ?= $(HANDOFF)/bad
-HANDOFF_DB ?= $(BUILD)/6_final.odb
-HANDOFF_SPEF ?= $(BUILD)/6_final.spef
+FINAL_DIR ?= $(BUILD)
+HANDOFF_DB ?= $(FINAL_DIR)/6_final.odb
+HANDOFF_SPEF ?= $(FINAL_DIR)/6_final.spef
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads 3 -exit
 
 .PHONY: pin-list clock-report pin-list-bad clock-report-bad

@@ -1,0 +1,72 @@
+# hold ECO on the final database
+# The ECO starts from the flow's final database and parasitics and writes its
+# own database, views and checks under build/eco. Its views and checks are the
+# flow's, run with FINAL_DIR=build/eco.
+
+ECO_BUILD := build/eco
+ECO_CONFIG := signoff/qe_engine_hold.toml
+ECO_MAKE := $(MAKE) --no-print-directory FINAL_DIR=$(ECO_BUILD) CHECKS_OUT=$(ECO_BUILD)/checks HANDOFF=$(ECO_BUILD)/handoff
+ECO_ENV := ECO_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final.spef
+
+.PHONY: eco eco-views eco-checks eco-check-floorplan eco-picture eco-signoff
+
+eco: $(ECO_BUILD)/6_final.odb
+
+define eco_stamp
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# delay cells, placed with every start cell locked, and incremental global route
+$(ECO_BUILD)/1_placed.stamp: $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/func.sdc constraints/shift.sdc \
+  eco/setup.tcl eco/timing.tcl eco/hold.tcl FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/1_placed.odb: $(ECO_BUILD)/1_placed.stamp
+	$(ECO_ENV) /usr/bin/time -f "eco 1_placed: %e s elapsed, %M kB peak" -o $(ECO_BUILD)/logs/1_placed.time \
+	  $(OPENROAD) eco/hold.tcl 2>&1 | tee $(ECO_BUILD)/logs/1_placed.log
+	@cat $(ECO_BUILD)/logs/1_placed.time
+
+# detailed route of the changed nets
+$(ECO_BUILD)/2_routed.stamp: $(ECO_BUILD)/1_placed.odb eco/setup.tcl eco/route.tcl eco/route.sh FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/2_routed.odb: $(ECO_BUILD)/2_routed.stamp
+	rm -f $@
+	$(ECO_ENV) THREADS=$(THREADS) eco/route.sh 2>&1 | tee $(ECO_BUILD)/logs/2_routed.log
+
+# extraction, timing at every corner in both modes, and the final views
+$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/2_routed.odb constraints/func.sdc constraints/shift.sdc \
+  eco/setup.tcl eco/timing.tcl eco/final.tcl FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
+	$(ECO_ENV) /usr/bin/time -f "eco 6_final: %e s elapsed, %M kB peak" -o $(ECO_BUILD)/logs/6_final.time \
+	  $(OPENROAD) eco/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+	@cat $(ECO_BUILD)/logs/6_final.time
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final_physical.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb ;
+
+# hand-off views of the ECO's database
+eco-views: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) views
+
+eco-picture: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) picture
+
+# Placement is frozen apart from the delay cells, so the floorplan rules are
+# read on the final database itself.
+eco-check-floorplan: $(ECO_BUILD)/6_final.odb
+	$(OPENROAD) -db $< scripts/check_floorplan.tcl 2>&1 | tee $(ECO_BUILD)/logs/check_floorplan.log
+
+eco-checks: eco-views
+	status=0; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	for check in checks check-views; do \
+	  $(ECO_MAKE) -k $$check || status=1; \
+	done; \
+	exit $$status
+
+eco-signoff: eco-views
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qe_engine_hold

@@ -1,0 +1,117 @@
+# Hold ECO on the released database: delay cells only, every other cell in place
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set out $::env(ECO_BUILD)
+set spef $::env(ECO_START_SPEF)
+set reports $out/reports
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+
+# margins
+# Hold is repaired on the start's extracted wires, where the new cells' own
+# wires are not known yet, so the repair margin stands 2.5 ps above the 6.5
+# ps that eco/final.tcl checks after routing. Setup keeps 3 ps.
+set repair_margin 9
+set setup_margin 3
+
+# start
+foreach mode {func shift} {
+  read_mode constraints/$mode.sdc $spef
+  report_mode "Start" $mode $reports/start
+}
+
+# cells before the edit
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Fill and decap make way for the delay cells and go back in after them.
+remove_fillers
+set fill_left 0
+foreach inst [$block getInsts] {
+  if { [string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]] } {
+    incr fill_left
+  }
+}
+utl::info ECO 20 "$fill_left fill and decap cells left after remove_fillers."
+
+global_route -start_incremental
+
+# repair, one mode at a time
+# Each mode's SDC is read as sign-off reads it. The shift mode keeps the
+# parasitics read with the functional one, since its nets now differ from
+# the SPEF where cells were added. Its loads equal the functional SDC's.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+read_mode constraints/func.sdc $spef
+repair_timing -hold -hold_margin $repair_margin -setup_margin $setup_margin -verbose
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+repair_timing -hold -hold_margin $repair_margin -setup_margin $setup_margin -verbose
+set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# placement of the new cells
+# Every cell of the start is locked, so the legaliser moves only new ones.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before $inst] && [$inst getPlacementStatus] in {PLACED LOCKED} } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# changes
+set added {}
+set changed {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before $inst] } {
+    lappend added $inst
+  } elseif { [dict get $before $inst] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    lappend changed $inst
+  }
+}
+if { [llength $changed] != 0 } {
+  foreach inst $changed {
+    utl::warn ECO 21 "[$inst getName] was moved or resized."
+  }
+  utl::error ECO 22 "[llength $changed] cells of the start were moved or resized."
+}
+set file [open $out/added_cells.txt w]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $file [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+}
+close $file
+utl::info ECO 23 "[llength $added] cells added, listed in $out/added_cells.txt."
+
+# wires of the nets whose pins changed
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched $net 1
+    }
+  }
+}
+set file [open $out/rerouted_nets.txt w]
+foreach net [dict keys $touched] {
+  puts $file [$net getName]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+close $file
+utl::info ECO 24 "[dict size $touched] nets lose their wires, listed in $out/rerouted_nets.txt."
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+write_db $out/1_placed.odb
