@@ -52,9 +52,6 @@ $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final_physical.v 
 eco-views: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) views
 
-eco-picture: $(ECO_BUILD)/6_final.odb
-	$(ECO_MAKE) picture
-
 # Placement is frozen apart from the delay cells, so the floorplan rules are
 # read on the final database itself.
 eco-check-floorplan: $(ECO_BUILD)/6_final.odb
@@ -70,3 +67,12 @@ eco-checks: eco-views
 
 eco-signoff: eco-views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/qe_engine_hold
+
+# layout picture with the ECO's cells in black, whole and around the schedule SRAM
+# The window takes in the schedule SRAM's pin edge (x = 85.8 um) and the logic east of it.
+ECO_PICTURE_WINDOW := 60,80,110,138
+eco-picture: $(ECO_BUILD)/6_final.odb eco/picture.tcl eco/picture.py
+	ECO_BUILD=$(ECO_BUILD) PICTURE_BOXES=$(ECO_BUILD)/6_final.boxes $(OPENROAD) eco/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+	klayout -zz -rd boxes=$(ECO_BUILD)/6_final.boxes -rd out=$(ECO_BUILD)/6_final.png -rd width=900 -rd height=460 -r eco/picture.py
+	klayout -zz -rd boxes=$(ECO_BUILD)/6_final.boxes -rd out=$(ECO_BUILD)/6_final_zoom.png -rd width=900 -rd height=460 \
+	  -rd window=$(ECO_PICTURE_WINDOW) -r eco/picture.py

@@ -5,10 +5,11 @@ source [file join [file dirname [info script]] timing.tcl]
 set out $::env(ECO_BUILD)
 set reports $out/reports
 read_db $out/2_routed.odb
+design_setup
 
 check_placement -verbose
 if { ![design_is_routed] } {
-  utl::error ECO 40 "The design has unrouted nets."
+  utl::error FLW 140 "The design has unrouted nets."
 }
 
 # views
@@ -35,11 +36,11 @@ foreach mode {func shift} {
   dict for {corner slacks} $figures {
     lassign $slacks setup hold
     if { $setup < 0 } {
-      utl::warn ECO 41 [format "%s %s: setup %.2f ps is under 0." $mode $corner $setup]
+      utl::warn FLW 141 [format "%s %s: setup %.2f ps is under 0." $mode $corner $setup]
       incr misses
     }
     if { $hold < $margin } {
-      utl::warn ECO 42 [format "%s %s: hold %.2f ps is under the margin of %.1f ps." $mode $corner $hold $margin]
+      utl::warn FLW 142 [format "%s %s: hold %.2f ps is under the margin of %.1f ps." $mode $corner $hold $margin]
       incr misses
     }
   }
@@ -48,6 +49,6 @@ foreach mode {func shift} {
   }
 }
 if { $misses != 0 } {
-  utl::error ECO 43 "$misses corner and mode figures miss the ECO's margins."
+  utl::error FLW 143 "$misses corner and mode figures miss the ECO's margins."
 }
-utl::info ECO 44 [format "Every corner and mode meets setup and holds %.1f ps of hold margin." $margin]
+utl::info FLW 144 [format "Every corner and mode meets setup and holds %.1f ps of hold margin." $margin]

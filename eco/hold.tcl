@@ -6,6 +6,7 @@ set out $::env(ECO_BUILD)
 set spef $::env(ECO_START_SPEF)
 set reports $out/reports
 read_db $::env(ECO_START)
+design_setup
 set block [ord::get_db_block]
 
 # margins
@@ -22,9 +23,11 @@ foreach mode {func shift} {
 }
 
 # cells before the edit
+# They are kept by name: remove_fillers frees the fill cells, and new cells
+# can take over their handles.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before $inst [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Fill and decap make way for the delay cells and go back in after them.
@@ -35,7 +38,7 @@ foreach inst [$block getInsts] {
     incr fill_left
   }
 }
-utl::info ECO 20 "$fill_left fill and decap cells left after remove_fillers."
+utl::info FLW 120 "$fill_left fill and decap cells left after remove_fillers."
 
 global_route -start_incremental
 
@@ -55,11 +58,9 @@ set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 # Every cell of the start is locked, so the legaliser moves only new ones.
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before $inst] && [$inst getPlacementStatus] in {PLACED LOCKED} } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
@@ -71,17 +72,18 @@ foreach inst $locked {
 set added {}
 set changed {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $before $inst] } {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
     lappend added $inst
-  } elseif { [dict get $before $inst] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
+  } elseif { [dict get $before $name] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
     lappend changed $inst
   }
 }
 if { [llength $changed] != 0 } {
   foreach inst $changed {
-    utl::warn ECO 21 "[$inst getName] was moved or resized."
+    utl::warn FLW 121 "[$inst getName] was moved or resized."
   }
-  utl::error ECO 22 "[llength $changed] cells of the start were moved or resized."
+  utl::error FLW 122 "[llength $changed] cells of the start were moved or resized."
 }
 set file [open $out/added_cells.txt w]
 foreach inst $added {
@@ -90,7 +92,7 @@ foreach inst $added {
     [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
 }
 close $file
-utl::info ECO 23 "[llength $added] cells added, listed in $out/added_cells.txt."
+utl::info FLW 123 "[llength $added] cells added, listed in $out/added_cells.txt."
 
 # wires of the nets whose pins changed
 set touched [dict create]
@@ -111,7 +113,7 @@ foreach net [dict keys $touched] {
   }
 }
 close $file
-utl::info ECO 24 "[dict size $touched] nets lose their wires, listed in $out/rerouted_nets.txt."
+utl::info FLW 124 "[dict size $touched] nets lose their wires, listed in $out/rerouted_nets.txt."
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 write_db $out/1_placed.odb

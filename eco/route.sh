@@ -12,7 +12,7 @@ for round in 1 2 3; do
     openroad -no_init -no_splash -threads "${THREADS:?}" -exit eco/route.tcl > "$log" 2>&1
   status=$?
   cat $out/logs/route_$round.time
-  grep -E '^\[(INFO|WARNING|ERROR) (ECO|DRT-0199|DRT-0198)|Number of violations|DRT-1231' "$log" | tail -40
+  grep -E 'FLW-01[0-9][0-9]|Number of violations|DRT-1231' "$log" | tail -40
   if [ $status -eq 0 ] && [ -f $out/2_routed.odb ]; then
     exit 0
   fi

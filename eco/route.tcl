@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set out $::env(ECO_BUILD)
 set reports $out/reports
 read_db $out/1_placed.odb
+design_setup
 set block [ord::get_db_block]
 
 # DRT-1231 names a pin without an access point, most often on a net that a
@@ -12,10 +13,10 @@ foreach name [split [string trim $::env(ECO_RIPUP_PINS)] "\n"] {
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
   if { $inst == "NULL" } {
-    utl::error ECO 30 "No cell for pin $name."
+    utl::error FLW 130 "No cell for pin $name."
   }
   set net [[$inst findITerm [string range $name [expr { $slash + 1 }] end]] getNet]
-  utl::info ECO 31 "Net [$net getName] of pin $name is routed again."
+  utl::info FLW 131 "Net [$net getName] of pin $name is routed again."
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
@@ -40,7 +41,7 @@ detailed_route \
 
 # A round that leaves a marker or an open net fails.
 if { ![design_is_routed] } {
-  utl::error ECO 32 "The design has unrouted nets after the routing round."
+  utl::error FLW 132 "The design has unrouted nets after the routing round."
 }
 set markers 0
 if { [file exists $reports/route_drc.rpt] } {
@@ -49,7 +50,7 @@ if { [file exists $reports/route_drc.rpt] } {
   close $file
 }
 if { $markers != 0 } {
-  utl::error ECO 33 "The routing round left $markers markers ($reports/route_drc.rpt)."
+  utl::error FLW 133 "The routing round left $markers markers ($reports/route_drc.rpt)."
 }
-utl::info ECO 34 "The routing round left no markers."
+utl::info FLW 134 "The routing round left no markers."
 write_db $out/2_routed.odb

@@ -31,11 +31,15 @@ foreach {corner suffix} {slow SS typical TT fast FF} {
   }
 }
 
-# cells kept from repair, as in the flow
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M5-M7
+# settings once the database is read
+# Repair keeps to the flow's cells, wire models and routing layers.
+proc design_setup { } {
+  global platform
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M5-M7
+}
 
 # one mode's constraints on the extracted wires
 # The SDC takes the port delays' reference register from the arrivals that
@@ -51,7 +55,7 @@ proc read_mode { sdc spef } {
   read_sdc $sdc
   set messages [utl::teeStringEnd]
   if { [regexp {not found\.|no valid objects} $messages] } {
-    utl::error ECO 1 "$sdc names objects that the design lacks."
+    utl::error FLW 101 "$sdc names objects that the design lacks."
   }
   foreach corner $eco_corners {
     read_spef -corner $corner $spef

@@ -8,7 +8,7 @@ proc report_mode { stage mode folder } {
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
     dict set figures $corner [list $setup $hold]
-    utl::info ECO 10 [format "%s, %s, %s: setup WNS %.2f ps, TNS %.1f ps, hold WNS %.2f ps, TNS %.1f ps." \
+    utl::info FLW 110 [format "%s, %s, %s: setup WNS %.2f ps, TNS %.1f ps, hold WNS %.2f ps, TNS %.1f ps." \
       $stage $mode $corner $setup [total_negative_slack -max -corner $corner] \
       $hold [total_negative_slack -min -corner $corner]]
     set name $folder/${mode}_${corner}
