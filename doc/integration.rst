@@ -472,7 +472,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the final database into the
-build folder. The exact names are those the Makefile gives, and this table is
+build folder. ``make eco-views`` builds the same views from the hold ECO's
+database into ``build/eco/`` (pin list and clock reports in
+``build/eco/handoff/``). The exact names are those the Makefile gives, and this table is
 the one place to correct them. Release 1.0's views come from run 013's
 final database.
 
@@ -520,9 +522,9 @@ final database.
 Open items
 ----------
 
-The engine has nothing open: run 013 passed every check of the
-sign-off command and of the project. Two margins are thin, and the chip
-team should know them.
+Release 1.0 has nothing open: run 013 passed every check of the sign-off
+command and of the project, and run 014 rebuilt the same database and passed
+them again. Two margins are thin, and the chip team should know them.
 
 * Hold at FF is +1.3 ps, at a data input of the schedule SRAM, and rests on
   the macros' typical-only views. Flat timing of the chip, with both
@@ -530,6 +532,17 @@ team should know them.
   picoseconds worse than the block's own sign-off.
 * Setup at SS has 8.67 ps of room, on the multiplier operand select of
   tile 7.
+
+Release 1.1 is to hand over at least +6 ps of hold at every corner in both
+modes, by a hold ECO on the 1.0 layout that adds delay cells and changes
+nothing else: the outline, the pins, the placement, the clock tree and the
+LEF stay as in 1.0, and the netlist, SPEF, GDS and Liberty views change.
+The 6 ps is a block margin taken from the note above, not from a chip-level
+report. The ECO's first attempt (run 014) reached +14.96 ps at SS, +14.13 ps
+at TT and +7.09 ps at FF on every endpoint but one, the schedule SRAM's
+``wd_in[100]``, which stayed at +1.29 ps. It is not released, and its views
+are not yet built. Until 1.1 is released, the 1.0 views and figures above
+stand.
 
 These points concern the chip as well.
 

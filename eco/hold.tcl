@@ -54,6 +54,55 @@ read_sdc constraints/shift.sdc
 repair_timing -hold -hold_margin $repair_margin -setup_margin $setup_margin -verbose
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# endpoints that repair_timing left
+# In run 014 repair_timing passed over u_schedule.u_macro/wd_in[100] at FF
+# and left it at +1.29 ps, with every other endpoint above +7 ps. Each
+# endpoint still under the repair margin in either mode gets delay cells right
+# in front of its pin, about 8 ps each at FF.
+proc repair_left_hold { margin } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set loads [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set count [expr { int(ceil(($margin - [get_property $path slack]) / 8.0)) }]
+    set name [get_full_name $pin]
+    if { ![dict exists $loads $name] || [lindex [dict get $loads $name] 1] < $count } {
+      dict set loads $name [list [sta::sta_to_db_pin $pin] $count]
+    }
+  }
+  set cells 0
+  dict for {name entry} $loads {
+    lassign $entry load count
+    set box [$load getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    for { set index 0 } { $index < $count } { incr index } {
+      set net [$load getNet]
+      set cell_name hold_eco_[incr cells]
+      set cell [odb::dbInst_create $block $master $cell_name]
+      set fresh [odb::dbNet_create $block ${cell_name}_net]
+      $load disconnect
+      $load connect $fresh
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $fresh
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    utl::info FLW 125 "$count delay cells before $name."
+  }
+  return $cells
+}
+foreach mode {func shift} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  repair_left_hold $repair_margin
+}
+
 # placement of the new cells
 # Every cell of the start is locked, so the legaliser moves only new ones.
 set locked {}

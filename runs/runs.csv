@@ -12,3 +12,5 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 011,flow/eco_route.tcl as in 71d033e (ECO round only),ECO routing round (stopped),,,,,,,run 009's routed database with the scan enable nets rerouted (573 nets): first pass through with no DRT-1231 (run 009 stopped at 60-70%); second pass at 50% when stopped to free memory
 012,26c02c1 (tree at 003371d; front end at 28ed1c8 with the SDC and outline of 7ff6685),sign-off (GDS),0.00555,0.0,-0.014633,0,0,11031,make signoff at 12 threads; FAIL only on slack (hold -1.1 ps scan_in[1] func SS; -14.6 ps rst_cfg_n shift FF); clocks and electrical pass (clock slew 52.7 ps TT; data slew met); own clock skew 88.6 ps (wclk pins unbalanced; flops 38.0 ps); no ECO routing round needed
 013,3245984,sign-off (GDS),0.008671,0.0,0.001289,0,0,10982.5,one make signoff from a clean checkout at 12 threads: SIGNOFF PASS (28 passed) and every own check passes; clock skew with macros 43.7 ps SS; hold +1.3 ps FF at a macro input; release 1.0
+014,84d6095 (build inputs of 3245984),sign-off (GDS),0.008671,0.0,0.001289,0,0,10983,make final at 12 threads on a new machine: every stage equal to run 013; signoff qe_engine PASS (30 passed; faults 6 of 6; record against run 013); own checks pass
+014 ECO,e1bfbd5 (eco/ before the second attempt),ECO final timing (own),0.00845,0.0,0.00129,0,0,,hold ECO attempt 1: 249 delay cells; routing round 2 clean (round 1 DRT-1231 on an SE pin); hold +14.96 SS +14.13 TT +1.29 FF (one SRAM pin left; next +7.09); own check failed; no sign-off

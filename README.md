@@ -14,7 +14,7 @@ out on a second 256-bit stream. It is built flat in ASAP7 at 1.1 GHz
 Targets and results
 -------------------
 
-Every figure is from run 013 (commit 3245984). Timing that passes through a
+Every figure is from run 013 (commit 3245984), and run 014 reproduced them on the same build inputs. Timing that passes through a
 macro rests on the kit's typical-only SRAM views and is an estimate, as are
 power and IR drop.
 
@@ -55,47 +55,66 @@ and every project check after it passed. `signoff run
 signoff/qe_engine.toml --release` then passed on the same build
 (`SIGNOFF PASS qe_engine: 29 passed`, the record check among them). Run 013
 is both the closure run and the release run: no second full run was made
-after closure ended. The commits after 3245984 change only the run
-records, the documents and the pending list; none of them is an input to a
-built result. runs/013-signoff-pass.rst
-is the record of the run.
+after closure ended. The commits after 3245984 leave every input of the
+1.0 database as it was (rtl/, constraints/, flow/ and the Makefile's stage
+rules up to `build/flow/6_final.odb`). They add the hold ECO, the white-box
+check and their CI targets, let the view and check rules take the ECO's
+database folder, split the sign-off settings that both configurations share
+into signoff/qe_engine.common.toml, and set the thread default to 12.
+runs/013-signoff-pass.rst is the record of the run.
 
-Nothing is on the pending list. Run 013 closed what run 012 had left
-open:
+Run 014 rebuilt release 1.0 on a new machine from an empty build folder at
+12 threads. Every stage's figures equalled run 013's, and sign-off of that
+database gave `SIGNOFF PASS qe_engine: 30 passed`, with the record check
+passing against run 013's figures and the new faults check passing 6 of 6.
+Every project check passed on it as well.
 
-* Hold at the input ports. The SDC takes the register nearest the mean clock
-  arrival as the reference of the port delays, from the arrivals that the
-  timer has when the SDC is read. The flow's stages read it before their
-  parasitics and so timed every input against a register about 9 ps late,
-  which hid run 012's miss at scan_in[1]. Each stage now reads the SDC again
-  on its estimated or extracted wires.
-* Hold in shift from rst_cfg_n. The shift SDC takes hold off the
-  asynchronous reset pins, as the functional SDC does.
-* Clock skew with the macro pins, from 88.6 to 43.7 ps at SS. The tree
-  stage's leaf balance now counts every macro pin that the Liberty marks as
-  a clock, the register files' wclk pins among them.
-* The Liberty port budgets at scan_in[15]. Chain 15 starts at register port
-  flops, and both SDCs now time scan_in[15] on clk_cfg.
-
-Run 012 before it closed the clock slew at TT, the data slew at the clock
-gates' scan enable pins, the reset's output hold and the ECO round's
-DRT-1231. The specification and review table, the reference model and its
-cases, the frozen RTL and outline, the testbench with mutants and coverage
-in CI, constraints for both modes, the flow to GDS, the hand-off views
-(`make views`), doc/integration.rst and the project's own checks, each seen
-failing on a bad input (`make check-*-bad`, `make *-bad` in
-scripts/handoff.mk and the Makefile), are in place.
+Release 1.1, a hold ECO on the 1.0 database, is under way and not signed
+off. Its target is +6 ps of hold at SS, TT and FF in both modes, as margin
+for flat timing at the chip level, which can read a block's inner hold 4 to
+6 ps worse than the block alone. The ECO (`make eco`, scripts in eco/) adds
+delay cells on 1.0's routed database, moves no other cell and routes only
+the changed nets. It is judged by signoff/qe_engine_hold.toml, which adds a
+`[frozen]` table and a 6 ps goal on hold. Its first attempt in run 014 added
+249 delay cells and routed them with no marker, and raised hold to +14.96 ps
+at SS and +14.13 ps at TT. At FF every endpoint but one reached +7.09 ps or
+more, but repair_timing passed over the schedule SRAM's `wd_in[100]`, which
+stayed at +1.29 ps, so the ECO's own check failed and no database was left
+to sign off. The second attempt, which gives each endpoint that
+repair_timing leaves delay cells in front of its pin, is written and not yet
+run. signoff/pending lists the ECO's sign-off and its own margin check as
+open. runs/014-hold-eco.rst is the record, and it also finds where the 8 ps
+between global route (+9.4 ps) and the routed database (+1.29 ps) went: the
+global-route estimates give short signal nets more load than the router
+draws, so the hold buffers placed there delay less once routed.
 
 Known weaknesses, none of them a miss:
 
 * Hold at FF is +1.3 ps at a schedule SRAM input, on typical-only macro
   views. Flat timing at the chip level may read a block's inner hold a few
-  picoseconds worse than the block alone does.
+  picoseconds worse than the block alone does. Release 1.1 is to raise it
+  to +6 ps.
 * Setup at SS has 8.67 ps of room, on the multiplier operand select of
   tile 7.
-* Five mutants survive; the Gorham-QE verification plan, section Surviving
-  mutants, gives what was run on each and why the port-only bench cannot
-  see them.
+* Five mutants survive the port-only testbench. A white-box check of our
+  own (`make check-intent`, in CI) binds assertions to the RTL and fails on
+  each of them, and each is a sign-off fault. The Gorham-QE verification
+  plan, section Surviving mutants, gives the checks.
+
+These fixes change the 1.0 database, so they wait for a re-implementation
+release:
+
+* Hold repair at global route counts on delay that the routed wires do not
+  give (runs/014-hold-eco.rst). It needs a larger margin there, or a repair
+  on extracted wires after detailed routing.
+* flow/eco.tcl enters its routing round only below 0 ps of hold, although
+  the stage sets a 5 ps margin, and if that round fails it falls back on
+  threshold swaps alone and leaves the misses as routed.
+* The step that reads the SDC again once the wires exist is written out in
+  five stages (cts, global_route, eco, eco_route, final) and belongs in one
+  procedure in flow/setup.tcl, with the SPEF still read after the SDC. Each
+  stage also reads the SDC three times where one read on the wires would
+  do.
 
 Releases
 --------
@@ -108,7 +127,7 @@ its tool versions, so the table gives the versions installed now as well.
 | Release | Build inputs | Figures in runs/signoff.csv | Run | OpenROAD | ORFS | signoff |
 |---|---|---|---|---|---|---|
 | 1.0 | 3245984 | 070e8e9 | 013 | not recorded (26Q2 installed now) | not recorded (the installed copy states no version) | not recorded (1.6d installed now) |
-| 1.1, not yet released | 3245984 for the 1.0 database, and the hold ECO | none yet | not yet made | | | |
+| 1.1, not yet released | 3245984 for the 1.0 database, and the hold ECO of eco/ | none yet | not yet made (run 014 was the ECO's first attempt) | 26Q2 in run 014 | no version stated | 1.6d in run 014 |
 
 To rebuild release 1.0 and run its release bars, we check out its build
 commit in a fresh clone, so that the build folder starts empty, and run the
