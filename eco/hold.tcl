@@ -56,9 +56,12 @@ set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 
 # endpoints that repair_timing left
 # In run 014 repair_timing passed over u_schedule.u_macro/wd_in[100] at FF
-# and left it at +1.29 ps, with every other endpoint above +7 ps. Each
-# endpoint still under the repair margin in either mode gets delay cells right
-# in front of its pin, about 8 ps each at FF.
+# and left it at +1.29 ps, with every other endpoint above +7 ps, although
+# no cell was added on that path. Its own timing had then read the endpoint
+# above the margin, so the SPEF is read again first and the unchanged nets
+# get their extracted parasitics back. Each endpoint still under the repair
+# margin in either mode gets delay cells right in front of its pin, about 8
+# ps each at FF.
 proc repair_left_hold { margin } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -98,8 +101,7 @@ proc repair_left_hold { margin } {
   return $cells
 }
 foreach mode {func shift} {
-  set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_mode constraints/$mode.sdc $spef
   repair_left_hold $repair_margin
 }
 

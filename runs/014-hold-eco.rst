@@ -245,13 +245,23 @@ drawn by eco/picture.tcl and eco/picture.py from the ECO's routed database
 (``build/eco/2_routed.odb``), which has the final placement, since the final
 database had been removed.
 
-Second attempt, written and not yet run
----------------------------------------
+Second attempt, stopped
+-----------------------
 
-eco/hold.tcl now gives each endpoint that repair_timing leaves under the
-repair margin, in either mode, delay cells right in front of its pin (about
-8 ps each at FF), before placement. The rest of the script is unchanged. It
-has not run yet, so no figure here rests on it.
+eco/hold.tcl then gave each endpoint that repair_timing leaves under the
+repair margin, in either mode, delay cells right in front of its pin (d7b49ab).
+We ran it, and its check found no such endpoint: after repair_timing the
+resizer's own timing read wd_in[100] above 9 ps, although no cell had been
+added on its path. The attempt added the same 249 cells at the same places
+as the first, so its routed result would have equalled the first one's, and
+we stopped it before routing.
+
+Our reading is that repair_timing tried cells on that path and took them
+back, and that the nets it touched then kept estimated parasitics in its
+timing, which give them more load and the path more delay, instead of the
+SPEF's. This is not yet shown. eco/hold.tcl now reads the SPEF and the SDC
+again before that check, so that every unchanged net has its extracted
+parasitics back. That third attempt has not run.
 
 What was not run
 ----------------
