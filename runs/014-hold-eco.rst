@@ -245,8 +245,8 @@ drawn by eco/picture.tcl and eco/picture.py from the ECO's routed database
 (``build/eco/2_routed.odb``), which has the final placement, since the final
 database had been removed.
 
-Second attempt, stopped
------------------------
+Second and third attempts, stopped
+----------------------------------
 
 eco/hold.tcl then gave each endpoint that repair_timing leaves under the
 repair margin, in either mode, delay cells right in front of its pin (d7b49ab).
@@ -261,7 +261,22 @@ back, and that the nets it touched then kept estimated parasitics in its
 timing, which give them more load and the path more delay, instead of the
 SPEF's. This is not yet shown. eco/hold.tcl now reads the SPEF and the SDC
 again before that check, so that every unchanged net has its extracted
-parasitics back. That third attempt has not run.
+parasitics back (c1c50be).
+
+We started this third attempt at the end of the session, and only its repair
+and placement step finished. With the SPEF read again, the check found the
+endpoint that the second attempt had missed, which supports the reading
+above::
+
+   [INFO FLW-0125] 1 delay cells before u_sequencer.g_bank[0].u_schedule.u_macro/wd_in[100].
+   [INFO FLW-0125] 1 delay cells before u_sequencer.g_bank[0].u_schedule.u_macro/wd_in[49].
+   [INFO FLW-0125] 1 delay cells before u_ingress.u_buffer0.u_macro/wd_in[14].
+   [INFO FLW-0125] 1 delay cells before g_tile[7].u_tile.read_constant[11]$_DFF_P_/SI.
+   [INFO FLW-0123] 253 cells added, listed in build/eco/added_cells.txt.
+   [INFO FLW-0124] 504 nets lose their wires, listed in build/eco/rerouted_nets.txt.
+
+We stopped it before its routing round, which takes about 40 minutes, so it
+has no routed or timed result yet.
 
 What was not run
 ----------------

@@ -15,3 +15,4 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 014,84d6095 (build inputs of 3245984),sign-off (GDS),0.008671,0.0,0.001289,0,0,10983,make final at 12 threads on a new machine: every stage equal to run 013; signoff qe_engine PASS (30 passed; faults 6 of 6; record against run 013); own checks pass
 014 ECO,e1bfbd5 (eco/ before the second attempt),ECO final timing (own),0.00845,0.0,0.00129,0,0,,hold ECO attempt 1: 249 delay cells; routing round 2 clean (round 1 DRT-1231 on an SE pin); hold +14.96 SS +14.13 TT +1.29 FF (one SRAM pin left; next +7.09); own check failed; no sign-off
 014 ECO 2,d7b49ab,ECO placement (stopped),,,,,,,hold ECO attempt 2: leftover check found no endpoint in the resizer's timing; same 249 cells as attempt 1; stopped before routing
+014 ECO 3,c1c50be,ECO placement (stopped),,,,,,,hold ECO attempt 3: SPEF read again before the leftover check; delay cells at wd_in[100] and 3 more; 253 cells and 504 nets; stopped before routing at the end of the session

@@ -83,8 +83,9 @@ stayed at +1.29 ps, so the ECO's own check failed and no database was left
 to sign off. A second attempt, which gives each endpoint that
 repair_timing leaves delay cells in front of its pin, found no such endpoint
 in the resizer's own timing and would have repeated the first, so it was
-stopped before routing. The third, which reads the SPEF again before that
-check, is written and not yet run. signoff/pending lists the ECO's sign-off and its own margin check as
+stopped before routing. The third reads the SPEF again before that check.
+It found `wd_in[100]` and three other endpoints there and placed 253 cells,
+but it was stopped before its routing round, so it has no timed result yet. signoff/pending lists the ECO's sign-off and its own margin check as
 open. runs/014-hold-eco.rst is the record, and it also finds where the 8 ps
 between global route (+9.4 ps) and the routed database (+1.29 ps) went: the
 global-route estimates give short signal nets more load than the router
