@@ -12,10 +12,10 @@ ECO_ENV := ECO_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=
 
 eco: $(ECO_BUILD)/6_final.odb
 
+# the flow's input stamps, with the ECO's own folders
 define eco_stamp
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(update_stamp)
 endef
 
 # delay cells, placed with every start cell locked, and incremental global route

@@ -46,6 +46,8 @@ global_route -start_incremental
 # Each mode's SDC is read as sign-off reads it. The shift mode keeps the
 # parasitics read with the functional one, since its nets now differ from
 # the SPEF where cells were added. Its loads equal the functional SDC's.
+# The check below does read the SPEF again, and the nets that new cells split
+# then carry their old wiring, so only the timing after routing decides.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 read_mode constraints/func.sdc $spef
 repair_timing -hold -hold_margin $repair_margin -setup_margin $setup_margin -verbose
@@ -62,7 +64,7 @@ set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 # get their extracted parasitics back. Each endpoint still under the repair
 # margin in either mode gets delay cells right in front of its pin, about 8
 # ps each at FF.
-proc repair_left_hold { margin } {
+proc repair_left_hold { margin prefix } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set loads [dict create]
@@ -86,7 +88,7 @@ proc repair_left_hold { margin } {
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     for { set index 0 } { $index < $count } { incr index } {
       set net [$load getNet]
-      set cell_name hold_eco_[incr cells]
+      set cell_name ${prefix}_[incr cells]
       set cell [odb::dbInst_create $block $master $cell_name]
       set fresh [odb::dbNet_create $block ${cell_name}_net]
       $load disconnect
@@ -102,7 +104,7 @@ proc repair_left_hold { margin } {
 }
 foreach mode {func shift} {
   read_mode constraints/$mode.sdc $spef
-  repair_left_hold $repair_margin
+  repair_left_hold $repair_margin hold_eco_$mode
 }
 
 # placement of the new cells

@@ -140,8 +140,8 @@ layout differs at any other count, and the Makefile of 3245984 defaults to
 at 3245984 still holds run 012's, so run 013's file is brought in from
 070e8e9 before them. From the project's root:
 
-    git clone . /work/gorham-qe-1.0
-    cd /work/gorham-qe-1.0
+    git clone . ../gorham-qe-1.0
+    cd ../gorham-qe-1.0
     git checkout 3245984
     make signoff THREADS=12 SIGNOFF_JOBS=8
     git checkout 070e8e9 -- runs/signoff.csv
