@@ -11,11 +11,12 @@ odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
 # Hold is repaired on the flow's final layout and nothing else may move.
+# Fill and decap are removed and filled again around the delay cells. The
+# placement item does not count fill, so they need no except entry, and one
+# that matches no change fails the check.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells (FILLER_*) are removed so that the delay cells can be placed, and the gaps are filled again"
 
 # hold margin for flat timing at the chip level
 [[goal]]
