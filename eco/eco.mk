@@ -8,7 +8,7 @@ ECO_CONFIG := signoff/qe_engine_hold.toml
 ECO_MAKE := $(MAKE) --no-print-directory FINAL_DIR=$(ECO_BUILD) CHECKS_OUT=$(ECO_BUILD)/checks HANDOFF=$(ECO_BUILD)/handoff
 ECO_ENV := ECO_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final.spef
 
-.PHONY: eco eco-views eco-checks eco-check-floorplan eco-picture eco-signoff
+.PHONY: eco eco-views eco-checks eco-check-floorplan eco-picture eco-signoff eco-cells
 
 eco: $(ECO_BUILD)/6_final.odb
 
@@ -76,3 +76,9 @@ eco-picture: $(ECO_BUILD)/6_final.odb eco/picture.tcl eco/picture.py
 	klayout -zz -rd boxes=$(ECO_BUILD)/6_final.boxes -rd out=$(ECO_BUILD)/6_final.png -rd width=900 -rd height=460 -r eco/picture.py
 	klayout -zz -rd boxes=$(ECO_BUILD)/6_final.boxes -rd out=$(ECO_BUILD)/6_final_zoom.png -rd width=900 -rd height=460 \
 	  -rd window=$(ECO_PICTURE_WINDOW) -r eco/picture.py
+
+# where the ECO's cells went, by the units and pins that they feed
+eco-cells: $(ECO_BUILD)/6_final.odb eco/added_by_unit.tcl
+	ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/added_by_unit.tcl > $(ECO_BUILD)/logs/added_by_unit.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^license' $(ECO_BUILD)/logs/added_by_unit.log \
+	  > $(ECO_BUILD)/added_by_unit.txt; cat $(ECO_BUILD)/added_by_unit.txt; exit $$status

@@ -25,10 +25,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
 
 # timing in both modes at every corner
-# The target is 6 ps of hold at sign-off. This timing read within 0.1 ps of
-# sign-off's on the release database, so the check keeps half a picosecond
-# above the target.
-set margin 6.5
+# The target is 6 ps of hold at sign-off. On the ECO's database this timing
+# read 0.8 ps more hold than sign-off at TT, where sign-off extracts with its
+# own typical rules, and within 0.05 ps of it at SS and FF, so the check keeps
+# 1 ps above the target.
+set margin 7.0
 set misses 0
 foreach mode {func shift} {
   read_mode constraints/$mode.sdc $out/6_final.spef

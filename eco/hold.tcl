@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 
 # margins
 # Hold is repaired on the start's extracted wires, where the new cells' own
-# wires are not known yet, so the repair margin stands 2.5 ps above the 6.5
-# ps that eco/final.tcl checks after routing. Setup keeps 3 ps.
+# wires are not known yet, so the repair margin stands 2 ps above the 7 ps
+# that eco/final.tcl checks after routing. Routing took 1.6 ps off the worst
+# endpoint in run 015. Setup keeps 3 ps.
 set repair_margin 9
 set setup_margin 3
 

@@ -21,8 +21,10 @@ check-clock:
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	exit $$status
 
+# The flow's port delay cells and the hold ECO's cells are BUFx2 under names
+# of their own, so they are named here.
 check-hold:
-	CHECK_DB=$(FINAL_DIR)/6_final.odb $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+	CHECK_DB=$(FINAL_DIR)/6_final.odb HOLD_NAMES='port_hold_* hold_eco_*' $(CHECK_OPENROAD) scripts/hold_buffers.tcl
 
 check-vt:
 	CHECK_DB=$(FINAL_DIR)/6_final.odb $(CHECK_OPENROAD) scripts/vt_share.tcl
