@@ -10,11 +10,14 @@ router on a 256-bit AXI4-Stream at the south-west, results leave for an
 aggregation unit on a second 256-bit stream at the east, and a 250 MHz
 register port on the north edge loads schedules and reads status.
 
-The engine is signed off as release 1.0, built from commit 3245984. The
-repository carries no tags, and the Gorham-QE README, section Releases,
-lists each release with its commits and tool versions. Figures here come
-from run 013, one ``make signoff`` from a clean checkout of that commit,
-which gave ``SIGNOFF PASS``. What is seen at the ports is specified in the
+Release 1.1 is release 1.0's layout with a hold ECO on it, and it is the
+one to integrate. It adds 253 delay cells and moves nothing else, so that
+hold inside the engine keeps at least +6 ps at every corner in both modes
+(section Release 1.1 below). Release 1.0 was built from commit 3245984 and
+signed off by run 013, and release 1.1 was signed off by run 015 on the
+same 1.0 database rebuilt. The repository carries no tags, and the
+Gorham-QE README, section Releases, lists each release with its commits
+and tool versions. What is seen at the ports is specified in the
 Gorham-QE interface, and the floorplan's positions and derivations are in
 Gorham-QE floorplan and power grid.
 
@@ -197,55 +200,69 @@ Clock, hold and slew figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures change with every run, so they stand together in this one
-table. All are run 013's, on its final database with extracted parasitics.
+table. Release 1.0's are run 013's and release 1.1's run 015's, each on its
+final database with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run 013
+     - 1.0, run 013
+     - 1.1, run 015
      - Measured by
    * - Mean ``clk_core`` arrival at the registers
      -
      - 289.0 ps at SS, 220.7 ps at TT, 182.8 ps at FF
+     - 289.2 ps at SS, 220.8 ps at TT, 182.9 ps at FF
      - ``signoff`` clocks
    * - Port registers from that mean
      - 45.5 ps
      - 18.5 ps at SS
+     - 18.8 ps at SS
      - ``signoff`` clocks
    * - Insertion delay, pin to the latest flop or macro clock pin
      - 350 ps
+     - 318.3 ps at SS, 202.7 ps at FF
      - 318.3 ps at SS, 202.7 ps at FF
      - scripts/clock_report.tcl
    * - Skew, macro clock pins included
      - 80 ps
      - 43.7 ps at SS (274.5 ps at a tile 2 flop to 318.3 ps), 28.7 ps at FF,
        estimate. The sign-off's own figure is 45.6 ps at SS
+     - 43.3 ps at SS, 28.7 ps at FF, estimate. Sign-off: 45.6 ps at SS
      - scripts/clock_report.tcl
    * - Clock slew
      - 60 ps at TT
+     - 55.0 ps
      - 55.0 ps
      - ``signoff`` clocks
    * - Setup slack
      - at least 0
      - +8.67 ps at SS, +134.9 ps at TT, +189.8 ps at FF
+     - +8.33 ps at SS, +133.4 ps at TT, +189.1 ps at FF
      - ``signoff`` slack
    * - Hold slack
-     - at least 0
+     - at least 0 (1.1: at least +6 ps, as block margin)
      - +5.0 ps at SS and +5.6 ps at TT at an ingress validity flop, +1.3 ps
        at FF at a schedule SRAM data input (estimate), in both modes
-     - ``signoff`` slack
+     - +15.0 ps at SS and +13.3 ps at TT at an ingress validity flop, +7.4
+       ps at FF at an ingress buffer data input (estimate), in both modes
+     - ``signoff`` slack and goals
    * - Data slew
      - 320 ps
+     - met at every corner in both modes
      - met at every corner in both modes
      - ``signoff`` electrical
    * - Hold buffers
      - 10% of standard-cell area
-     - 5.06% (7,619 cells, 555.4 um2), estimate
+     - 5.12% (7,714 cells, 562.4 um2), estimate, read in run 015
+     - 5.28% (7,967 cells, 580.8 um2), estimate
      - scripts/hold_buffers.tcl
 
-The pin list and clock report of run 013 are committed in runs/013-handoff/.
+The pin list and clock reports of run 013 (1.0) are committed in
+runs/013-handoff/, and those of run 015 (1.1) in runs/015-handoff/. The two
+pin lists are equal.
 
 Resets
 ------
@@ -474,9 +491,15 @@ Hand-off views
 ``make views`` builds the hand-off views from the final database into the
 build folder. ``make eco-views`` builds the same views from the hold ECO's
 database into ``build/eco/`` (pin list and clock reports in
-``build/eco/handoff/``). The exact names are those the Makefile gives, and this table is
-the one place to correct them. Release 1.0's views come from run 013's
-final database.
+``build/eco/handoff/``), under the same file names. The exact names are
+those the Makefile gives, and this table is the one place to correct them.
+Release 1.0's views come from the flow's final database (``build/flow/``)
+and release 1.1's from the ECO's (``build/eco/``). Of release 1.1's views,
+the netlists, the SPEF, the GDS and the Liberty models differ from 1.0's.
+The LEF and the pin list are the same. The SDC files keep every budget and
+exception, and differ only in the register that stands for the mean
+``clk_core`` arrival (``-reference_pin``), which moved from a tile 1 flop to
+a tile 6 flop as the mean arrival moved by 0.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -519,30 +542,61 @@ final database.
      - ``build/handoff/clock_report_SS.txt``, ``clock_report_FF.txt``
      - Insertion delay and skew at each macro and flop group, at SS and FF
 
+Release 1.1
+-----------
+
+Release 1.1 keeps 1.0's outline, pins, placement and clock tree, and adds
+delay cells on short paths so that hold inside the engine is at least +6 ps
+at SS, TT and FF in both modes. The 6 ps is a block margin, taken from the
+observation that flat timing of a chip can read a block's inner hold 4 to 6
+ps worse than the block's own sign-off does. It is not taken from a report
+of this chip. It comes on top of the 10 ps hold uncertainty, the 5% OCV and
+the macros' 10% derate that the SDC carries.
+
+The ECO removed fill and decap, added 253 BUFx2_ASAP7_75t_R cells, placed
+them with every other cell locked, filled the gaps again and routed the
+changed nets. Sign-off's frozen check counts 253 cells added, none removed,
+resized or moved, and 579 nets rerouted (505 whose pins changed, the rest
+neighbours that the router moved). The new cells are spread through the
+logic in the gaps that fill left, none more than 12.5 um from where the
+repair put it. They feed these flops and macro pins (``make eco-cells``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Of which feed a macro input
+   * - Tiles
+     - 132
+     - 58, mostly register-file wdata
+   * - Ingress
+     - 75
+     - 30, ingress buffer wd_in
+   * - Egress
+     - 20
+     - 3, egress buffer addr_in
+   * - Sequencer
+     - 19
+     - 3, schedule SRAM wd_in
+   * - Configuration crossing
+     - 7
+     - none
+
+Most of the others repair scan paths, where one flop's output feeds the
+next flop's SI pin. The worst hold after the ECO is +7.4 ps at FF, at
+``u_ingress.u_buffer1.u_macro/wd_in[6]``, and setup at SS lost 0.34 ps.
+Clock insertion, skew and slew are as in 1.0 within 0.4 ps.
+
 Open items
 ----------
 
-Release 1.0 has nothing open: run 013 passed every check of the sign-off
-command and of the project, and run 014 rebuilt the same database and passed
-them again. Two margins are thin, and the chip team should know them.
-
-* Hold at FF is +1.3 ps, at a data input of the schedule SRAM, and rests on
-  the macros' typical-only views. Flat timing of the chip, with both
-  netlists and every block's parasitics, may read hold inside a block a few
-  picoseconds worse than the block's own sign-off.
-* Setup at SS has 8.67 ps of room, on the multiplier operand select of
-  tile 7.
-
-Release 1.1 is to hand over at least +6 ps of hold at every corner in both
-modes, by a hold ECO on the 1.0 layout that adds delay cells and changes
-nothing else: the outline, the pins, the placement, the clock tree and the
-LEF stay as in 1.0, and the netlist, SPEF, GDS and Liberty views change.
-The 6 ps is a block margin taken from the note above, not from a chip-level
-report. The ECO's first attempt (run 014) reached +14.96 ps at SS, +14.13 ps
-at TT and +7.09 ps at FF on every endpoint but one, the schedule SRAM's
-``wd_in[100]``, which stayed at +1.29 ps. It is not released, and its views
-are not yet built. Until 1.1 is released, the 1.0 views and figures above
-stand.
+Release 1.1 has nothing open in sign-off: run 015 passed every check of
+the sign-off command on both databases, every project check, and the
+release bars. The run was made in three steps (``make final``, ``make
+eco``, ``make signoff``) in one clean checkout, and one ``make signoff``
+from a clean checkout of the current commit is still to be made. Setup at
+SS has 8.33 ps of room in 1.1, on the multiplier operand select of tile 7.
 
 These points concern the chip as well.
 

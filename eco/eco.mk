@@ -8,7 +8,7 @@ ECO_CONFIG := signoff/qe_engine_hold.toml
 ECO_MAKE := $(MAKE) --no-print-directory FINAL_DIR=$(ECO_BUILD) CHECKS_OUT=$(ECO_BUILD)/checks HANDOFF=$(ECO_BUILD)/handoff
 ECO_ENV := ECO_BUILD=$(ECO_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final.spef
 
-.PHONY: eco eco-views eco-checks eco-check-floorplan eco-picture eco-signoff eco-cells
+.PHONY: eco eco-views eco-checks eco-check-floorplan eco-picture eco-signoff eco-cells eco-pins
 
 eco: $(ECO_BUILD)/6_final.odb
 
@@ -82,3 +82,17 @@ eco-cells: $(ECO_BUILD)/6_final.odb eco/added_by_unit.tcl
 	ECO_BUILD=$(ECO_BUILD) $(OPENROAD) eco/added_by_unit.tcl > $(ECO_BUILD)/logs/added_by_unit.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^license' $(ECO_BUILD)/logs/added_by_unit.log \
 	  > $(ECO_BUILD)/added_by_unit.txt; cat $(ECO_BUILD)/added_by_unit.txt; exit $$status
+
+# slack at the pins that the third attempt gave their own delay cells, before and after
+ECO_PINS := u_sequencer.g_bank[0].u_schedule.u_macro/wd_in[100] u_sequencer.g_bank[0].u_schedule.u_macro/wd_in[49] \
+  u_ingress.u_buffer0.u_macro/wd_in[14] g_tile[7].u_tile.read_constant[11]$$_DFF_P_/SI
+eco-pins: $(ECO_BUILD)/6_final.odb eco/pin_slack.tcl
+	PIN_DB=$(BUILD)/6_final.odb PIN_SPEF=$(BUILD)/6_final.spef PIN_NAMES='$(ECO_PINS)' \
+	  $(OPENROAD) eco/pin_slack.tcl > $(ECO_BUILD)/logs/pins_start.log 2>&1
+	PIN_DB=$(ECO_BUILD)/6_final.odb PIN_SPEF=$(ECO_BUILD)/6_final.spef PIN_NAMES='$(ECO_PINS)' \
+	  $(OPENROAD) eco/pin_slack.tcl > $(ECO_BUILD)/logs/pins_final.log 2>&1
+	for stage in start final; do \
+	  awk -v stage=$$stage '/^pin_slack/ { name = $$2 " " $$3 " " $$4 } /^m(in|ax)_delay\// { split($$1, kind, "/") } \
+	    / \((MET|VIOLATED)\)$$/ { print stage, name, kind[2], $$(NF-1) }' \
+	    $(ECO_BUILD)/logs/pins_$$stage.log; \
+	done | tee $(ECO_BUILD)/pin_slack.txt

@@ -276,7 +276,8 @@ above::
    [INFO FLW-0124] 504 nets lose their wires, listed in build/eco/rerouted_nets.txt.
 
 We stopped it before its routing round, which takes about 40 minutes, so it
-has no routed or timed result yet.
+has no routed or timed result here. Run 015 routed and signed off the same
+attempt (runs/015-hold-eco-release.rst).
 
 What was not run
 ----------------

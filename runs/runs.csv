@@ -16,3 +16,5 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 014 ECO,e1bfbd5 (eco/ before the second attempt),ECO final timing (own),0.00845,0.0,0.00129,0,0,,hold ECO attempt 1: 249 delay cells; routing round 2 clean (round 1 DRT-1231 on an SE pin); hold +14.96 SS +14.13 TT +1.29 FF (one SRAM pin left; next +7.09); own check failed; no sign-off
 014 ECO 2,d7b49ab,ECO placement (stopped),,,,,,,hold ECO attempt 2: leftover check found no endpoint in the resizer's timing; same 249 cells as attempt 1; stopped before routing
 014 ECO 3,c1c50be,ECO placement (stopped),,,,,,,hold ECO attempt 3: SPEF read again before the leftover check; delay cells at wd_in[100] and 3 more; 253 cells and 504 nets; stopped before routing at the end of the session
+015,3f4e56e (build inputs of 3245984),sign-off (GDS),0.008671,0.0,0.001289,0,0,10982.5,make final at 12 threads on a new machine: every stage equal to run 013 (detailed route 34 min); signoff qe_engine PASS (29 passed; faults 6 of 6; figures equal to run 013's); own checks pass
+015 ECO,3f4e56e (eco/ attempt 3),sign-off (GDS),0.008327,0.0,0.007403,0,0,11000.9,hold ECO attempt 3: 253 delay cells; routing round 2 clean (round 1 DRT-1231 on the same SE pin as run 014); hold +15.0 SS +13.3 TT +7.4 FF; signoff qe_engine_hold PASS (29 passed) after the frozen except entry was removed; frozen 253 added 0 moved 579 nets rerouted; own checks pass; release 1.1

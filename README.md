@@ -14,91 +14,100 @@ out on a second 256-bit stream. It is built flat in ASAP7 at 1.1 GHz
 Targets and results
 -------------------
 
-Every figure is from run 013 (commit 3245984), and run 014 reproduced them on the same build inputs. Timing that passes through a
-macro rests on the kit's typical-only SRAM views and is an estimate, as are
-power and IR drop.
+Release 1.1 is release 1.0's layout with a hold ECO on it: 253 delay cells
+added, nothing else moved, and the changed nets routed again. Release 1.0's
+figures are from run 013 (commit 3245984), which runs 014 and 015 rebuilt
+exactly. Release 1.1's are from run 015 (the build inputs of 3f4e56e, on the
+ECO's database). Timing that passes through a macro rests on the kit's
+typical-only SRAM views and is an estimate, as are power and IR drop.
 
-| Target (from the requirements) | Limit | Measured | Where |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | setup slack +8.67 ps at SS (+134.9 ps at TT, +189.8 ps at FF) on extracted parasitics | `signoff` slack |
-| Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +5.0 ps at SS, +5.6 ps at TT (both at an ingress validity flop), +1.3 ps at FF (at a schedule SRAM data input, an estimate), in both modes | `signoff` slack |
-| Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | `signoff` bench, workload run |
-| Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | `signoff` bench and goals |
-| Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes; the Liberty views leave 108.6 ps or more of setup room at every input at SS | `signoff` sdc, `make check-liberty` |
-| Egress output delay | 455 ps | as above; `out_tready` at 455 ps and `in_tready` at 365 ps, both in the locked limits | `signoff` sdc |
-| Register port input and output delay | 45% of 4 ns | as above | `signoff` sdc |
-| Starting utilisation | 52% | 52.15% at the floorplan; 55.31% at the end | `scripts/utilisation.tcl` |
-| Outline | 2:1, long east-west | 276.48 x 138.24 um die (38,220.6 um2), fixed in the floorplan | `scripts/utilisation.tcl`, `scripts/check_floorplan.tcl`, `signoff` goals |
-| SLVT share | at most 35% of cells | 2.5% (1,910 of 76,042 cells) | `scripts/vt_share.tcl` |
-| Clock insertion delay, corner pin to every flop and macro clock pin | at most 350 ps | 318.3 ps at SS, 202.7 ps at FF | `scripts/clock_report.tcl`, final database with its parasitics |
-| Clock skew, macro pins included | at most 80 ps | 43.7 ps at SS, 28.7 ps at FF (the sign-off command's own figure: 45.6 ps) | as above |
-| Hold buffers | at most 10% of cell area | 5.06% (7,619 cells, 555.4 um2) | `scripts/hold_buffers.tcl` |
-| Static IR drop | at most 3% a rail | 2.31% (16.2 mV) at the register files (estimate, at the power of the row below) | `signoff` ir |
-| Slew | 320 ps (Liberty) | met at every corner in both modes | `signoff` electrical |
-| Clock slew | 60 ps at TT | 55.0 ps | `signoff` clocks |
-| Scan | at most 16 chains, within 10% | 16 chains of 817 to 818 flops; shift simulation passes through all 16 on the final netlist (1,652 cycles) | `scripts/scan_chains.tcl`, `scripts/scan_shift.sh` |
-| Four-state reset | no control output unknown | 688 samples, none unknown | `scripts/reset_xcheck.sh` |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 90% and 90%; 98.9% lines, 98.7% branches | `signoff` mutants and coverage |
-| Power at TT (estimate) | none set | 152.9 mW. The macros take 125.7 mW, which is 83.7 mW from their abstract models and 42.0 mW of the plan's full-load figures that the sign-off configuration adds to them. The rest of the engine takes 27.2 mW, 10.2 mW of it clock power | `signoff` power |
+| Target (from the requirements) | Limit | 1.0, run 013 | 1.1, run 015 | Where |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | setup slack +8.67 ps at SS (+134.9 ps at TT, +189.8 ps at FF) on extracted parasitics | +8.33 ps at SS (+133.4 ps at TT, +189.1 ps at FF) | `signoff` slack |
+| Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +5.0 ps at SS, +5.6 ps at TT (both at an ingress validity flop), +1.3 ps at FF (at a schedule SRAM data input, an estimate), in both modes | +15.0 ps at SS, +13.3 ps at TT (an ingress validity flop), +7.4 ps at FF (an ingress buffer data input, an estimate), in both modes | `signoff` slack |
+| Hold margin for flat chip timing (1.1 only) | at least +6 ps, every corner and mode | not set | +7.4 ps, met | `signoff` goals (qe_engine_hold) |
+| Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | 135 cycles | `signoff` bench, workload run |
+| Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | 199 cycles | `signoff` bench and goals |
+| Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes; the Liberty views leave 108.6 ps or more of setup room at every input at SS | as 1.0; 108.5 ps of setup room | `signoff` sdc, `make check-liberty` |
+| Egress output delay | 455 ps | as above; `out_tready` at 455 ps and `in_tready` at 365 ps, both in the locked limits | as 1.0 | `signoff` sdc |
+| Register port input and output delay | 45% of 4 ns | as above | as 1.0 | `signoff` sdc |
+| Starting utilisation | 52% | 52.15% at the floorplan; 55.31% at the end | 52.15% at the floorplan; 55.36% at the end | `scripts/utilisation.tcl`, `signoff` size |
+| Outline | 2:1, long east-west | 276.48 x 138.24 um die (38,220.6 um2), fixed in the floorplan | unchanged (`signoff` frozen) | `scripts/utilisation.tcl`, `scripts/check_floorplan.tcl`, `signoff` goals |
+| SLVT share | at most 35% of cells | 2.5% (1,910 of 76,042 cells) | 2.5% (1,910 of 76,295 cells) | `scripts/vt_share.tcl` |
+| Clock insertion delay, corner pin to every flop and macro clock pin | at most 350 ps | 318.3 ps at SS, 202.7 ps at FF | 318.3 ps at SS, 202.7 ps at FF | `scripts/clock_report.tcl`, final database with its parasitics |
+| Clock skew, macro pins included | at most 80 ps | 43.7 ps at SS, 28.7 ps at FF (the sign-off command's own figure: 45.6 ps) | 43.3 ps at SS, 28.7 ps at FF (sign-off: 45.6 ps) | as above |
+| Hold buffers | at most 10% of cell area | 5.12% (7,714 cells, 562.4 um2), read again in run 015 with the flow's port delay cells counted | 5.28% (7,967 cells, 580.8 um2) | `scripts/hold_buffers.tcl` |
+| Static IR drop | at most 3% a rail | 2.31% (16.2 mV) at the register files (estimate, at the power of the row below) | 2.31% (16.2 mV) | `signoff` ir |
+| Slew | 320 ps (Liberty) | met at every corner in both modes | met | `signoff` electrical |
+| Clock slew | 60 ps at TT | 55.0 ps | 55.0 ps | `signoff` clocks |
+| Scan | at most 16 chains, within 10% | 16 chains of 817 to 818 flops; shift simulation passes through all 16 on the final netlist (1,652 cycles) | the same on the ECO's netlist | `scripts/scan_chains.tcl`, `scripts/scan_shift.sh` |
+| Four-state reset | no control output unknown | 688 samples, none unknown | the same (RTL) | `scripts/reset_xcheck.sh` |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 90% and 90%; 98.9% lines, 98.7% branches | the same (RTL) | `signoff` mutants and coverage |
+| Power at TT (estimate) | none set | 152.9 mW. The macros take 125.7 mW, which is 83.7 mW from their abstract models and 42.0 mW of the plan's full-load figures that the sign-off configuration adds to them. The rest of the engine takes 27.2 mW, 10.2 mW of it clock power | 152.9 mW, split as in 1.0 | `signoff` power |
 
 Status
 ------
 
-The engine is signed off as release 1.0, built from commit 3245984 (see
-Releases below). Run 013, one `make signoff` from a clean checkout of that
-commit with an empty build folder at 12 threads, ended in
+Release 1.0 is signed off, built from commit 3245984. Run 013, one `make
+signoff` from a clean checkout of that commit with an empty build folder at
+12 threads, gave `SIGNOFF PASS qe_engine: 28 passed`, every project check
+passed, and `--release` passed on the same build. Runs 014 and 015 rebuilt
+its database on new machines with every stage's figures equal to run 013's,
+and signed it off again with the faults check passing 6 of 6 (run 015:
+`SIGNOFF PASS qe_engine: 29 passed`). The commits after 3245984 leave every
+input of the 1.0 database as it was (rtl/, constraints/, flow/ and the
+Makefile's stage rules up to `build/flow/6_final.odb`).
 
-    SIGNOFF PASS qe_engine: 28 passed; not applicable: frozen, antenna,
+Release 1.1 adds +6 ps of hold margin at SS, TT and FF in both modes, for
+flat timing at the chip level, which can read a block's inner hold 4 to 6
+ps worse than the block alone. The hold ECO (`make eco`, scripts in eco/)
+starts from 1.0's final database and SPEF, repairs hold to 9 ps in both
+modes, gives the endpoints that repair_timing leaves a delay cell of their
+own, places the 253 new cells with every other cell locked, and routes only
+the changed nets. In run 015 it held +7.40 ps at FF, and sign-off gave
+
+    SIGNOFF PASS qe_engine_hold: 29 passed; not applicable: antenna,
     rebuilt, levels, faults, record
 
-and every project check after it passed. `signoff run
-signoff/qe_engine.toml --release` then passed on the same build
-(`SIGNOFF PASS qe_engine: 29 passed`, the record check among them). Run 013
-is both the closure run and the release run: no second full run was made
-after closure ended. The commits after 3245984 leave every input of the
-1.0 database as it was (rtl/, constraints/, flow/ and the Makefile's stage
-rules up to `build/flow/6_final.odb`). They add the hold ECO, the white-box
-check and their CI targets, let the view and check rules take the ECO's
-database folder, split the sign-off settings that both configurations share
-into signoff/qe_engine.common.toml, and set the thread default to 12.
-runs/013-signoff-pass.rst is the record of the run.
+with the frozen check (253 cells added, none removed, resized or moved,
+579 nets rerouted) and the 6 ps goal on `hold_slack_ns` passing. Every
+project check passed on the ECO's database. `--release` then passed for
+both configurations on that build (`SIGNOFF PASS qe_engine: 30 passed` and
+`SIGNOFF PASS qe_engine_hold: 30 passed`, the record check among them). runs/015-hold-eco-release.rst
+is the record, and runs/014-hold-eco.rst the record of the ECO's first
+attempts and of where 1.0's hold went between global route and the routed
+database.
 
-Run 014 rebuilt release 1.0 on a new machine from an empty build folder at
-12 threads. Every stage's figures equalled run 013's, and sign-off of that
-database gave `SIGNOFF PASS qe_engine: 30 passed`, with the record check
-passing against run 013's figures and the new faults check passing 6 of 6.
-Every project check passed on it as well.
-
-Release 1.1, a hold ECO on the 1.0 database, is under way and not signed
-off. Its target is +6 ps of hold at SS, TT and FF in both modes, as margin
-for flat timing at the chip level, which can read a block's inner hold 4 to
-6 ps worse than the block alone. The ECO (`make eco`, scripts in eco/) adds
-delay cells on 1.0's routed database, moves no other cell and routes only
-the changed nets. It is judged by signoff/qe_engine_hold.toml, which adds a
-`[frozen]` table and a 6 ps goal on hold. Its first attempt in run 014 added
-249 delay cells and routed them with no marker, and raised hold to +14.96 ps
-at SS and +14.13 ps at TT. At FF every endpoint but one reached +7.09 ps or
-more, but repair_timing passed over the schedule SRAM's `wd_in[100]`, which
-stayed at +1.29 ps, so the ECO's own check failed and no database was left
-to sign off. A second attempt, which gives each endpoint that
-repair_timing leaves delay cells in front of its pin, found no such endpoint
-in the resizer's own timing and would have repeated the first, so it was
-stopped before routing. The third reads the SPEF again before that check.
-It found `wd_in[100]` and three other endpoints there and placed 253 cells,
-but it was stopped before its routing round, so it has no timed result yet. signoff/pending lists the ECO's sign-off and its own margin check as
-open. runs/014-hold-eco.rst is the record, and it also finds where the 8 ps
-between global route (+9.4 ps) and the routed database (+1.29 ps) went: the
-global-route estimates give short signal nets more load than the router
-draws, so the hold buffers placed there delay less once routed.
+Run 015 is not quite the release run that 1.1 asks for. It built 1.0 with
+`make final` and the ECO with `make eco` before `make signoff`, in one clean
+checkout with an empty build folder, rather than in one `make signoff`. Its
+first ECO sign-off failed the frozen check on a configuration fault (an
+`except` entry for fill cells that the placement item never counts), which
+was removed, and the ECO's sign-off was run again on the same database.
+After the run, eco/final.tcl's own margin was raised from 6.5 to 7 ps,
+because our timing read 0.8 ps more hold than sign-off at TT. The ECO's
+database passes it as well (+7.40 ps). One `make signoff` from a clean
+checkout of the commit that carries these changes, followed by `--release`
+for both configurations, is still to be run.
 
 Known weaknesses, none of them a miss:
 
-* Hold at FF is +1.3 ps at a schedule SRAM input, on typical-only macro
-  views. Flat timing at the chip level may read a block's inner hold a few
-  picoseconds worse than the block alone does. Release 1.1 is to raise it
-  to +6 ps.
-* Setup at SS has 8.67 ps of room, on the multiplier operand select of
-  tile 7.
+* In 1.0, hold at FF is +1.3 ps at a schedule SRAM input, on typical-only
+  macro views. Release 1.1 raises the worst hold to +7.4 ps at FF, at an
+  ingress buffer data input, which rests on the same views.
+* Setup at SS has 8.67 ps of room in 1.0 and 8.33 ps in 1.1, on the
+  multiplier operand select of tile 7.
+* The ECO's first routing round stops on DRT-1231 at the scan enable pin of
+  `g_tile[3].u_tile.register_a[15]`, a flop whose net the ECO does not
+  touch, in runs 014 and 015 alike. eco/route.sh routes that net again in a
+  second round, which ends with no marker, but the cause is not known and
+  the first round costs 9 minutes.
+* Our ECO timing extracts with one set of rules for every corner and read
+  0.8 ps more hold than sign-off at TT (run 015). eco/final.tcl keeps 1 ps
+  above the 6 ps target for it.
+* Until run 015, scripts/hold_buffers.tcl left out the BUFx2 delay cells
+  that the flow places at ports (`port_hold_*`), so run 013 read 5.06%
+  where 5.12% is right. The check now names them and the ECO's cells.
 * Five mutants survive the port-only testbench. A white-box check of our
   own (`make check-intent`, in CI) binds assertions to the RTL and fails on
   each of them, and each is a sign-off fault. The Gorham-QE verification
@@ -130,7 +139,7 @@ its tool versions, so the table gives the versions installed now as well.
 | Release | Build inputs | Figures in runs/signoff.csv | Run | OpenROAD | ORFS | signoff |
 |---|---|---|---|---|---|---|
 | 1.0 | 3245984 | 070e8e9 | 013 | not recorded (26Q2 installed now) | not recorded (the installed copy states no version) | not recorded (1.6d installed now) |
-| 1.1, not yet released | 3245984 for the 1.0 database, and the hold ECO of eco/ | none yet | not yet made (run 014 was the ECO's first attempt) | 26Q2 in run 014 | no version stated | 1.6d in run 014 |
+| 1.1, signed off by run 015; one-command release run still to be made | 3245984 for the 1.0 database, eco/ of 3f4e56e for the ECO | 282ef1c | 015 | 26Q2 | no version stated | 1.6d |
 
 To rebuild release 1.0 and run its release bars, we check out its build
 commit in a fresh clone, so that the build folder starts empty, and run the
@@ -147,6 +156,17 @@ at 3245984 still holds run 012's, so run 013's file is brought in from
     git checkout 070e8e9 -- runs/signoff.csv
     signoff run signoff/qe_engine.toml --release -j 10 --out build/signoff/release
 
+Release 1.1 is rebuilt from the current commit, whose runs/signoff.csv holds
+run 015's figures for both configurations. `make signoff` builds 1.0, signs
+it off, builds the ECO on it and signs that off, with every project check
+on both databases:
+
+    git clone . ../gorham-qe-1.1
+    cd ../gorham-qe-1.1
+    make signoff THREADS=12 SIGNOFF_JOBS=8
+    signoff run signoff/qe_engine.toml --release -j 7 --out build/signoff/release-qe_engine
+    signoff run signoff/qe_engine_hold.toml --release -j 7 --out build/signoff/release-qe_engine_hold
+
 RTL freeze and outline
 ----------------------
 
@@ -154,8 +174,8 @@ The RTL is frozen at the sources of commit 9a1431c. The outline comes from
 the synthesis of run 001 (commit 370ba19): 9,812 um2 of standard cells with
 the scan flops swapped in and 9,515 um2 of macros at 52% utilisation give a
 core area of 37,167 um2, built as a core of 274.32 x 136.08 um (37,329 um2)
-and a 2:1 die of 276.48 x 138.24 um (38,220 um2). doc/plan.rst (RTL freeze
-and outline) gives the derivation; a later RTL change needs a reason from a
+and a 2:1 die of 276.48 x 138.24 um (38,220 um2). The Gorham-QE plan,
+section RTL freeze and outline, gives the derivation; a later RTL change needs a reason from a
 report, a review finding or a failing test.
 
 Running it
@@ -187,13 +207,22 @@ mode's SDC as signed off (`qe_engine_{func,shift}.sdc`), the pin list
 and the Liberty port timing against the budgets. doc/integration.rst tells
 the chip team how to use them.
 
+`make eco` builds the hold ECO on the final database into `build/eco/`,
+and `make eco-views` builds the same hand-off views from it (pin list and
+clock reports in `build/eco/handoff/`). `make eco-cells` lists the flop and
+macro pins that each of the ECO's cells feeds, and `make eco-picture` draws
+its layout with the new cells in black.
+
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
-sign-off command in both modes and the project's own checks. It runs outside
-CI. At 12 threads run 013 took 3 hours 58 minutes from an empty build
-folder (global placement 22 minutes, global route with its repair 50
-minutes, detailed route 85 minutes at a 33 GB peak, ECO 5 minutes, the
-sign-off command 33 minutes at 8 jobs). `make picture` draws the final layout
-by cell kind.
+sign-off command and the project's own checks on release 1.0's database,
+then builds the ECO and runs the command with signoff/qe_engine_hold.toml
+and the same checks on its database. It runs outside CI. At 12 threads run
+013 took 3 hours 58 minutes from an empty build folder. Run 015, on a
+faster machine, took 93 minutes to the final database (global placement 11
+minutes, global route with its repair 28, detailed route 34 at a 32 GB
+peak), 45 minutes for the ECO (its routing rounds 9 and 18 minutes at a
+32 GB peak), and about 20 minutes for each sign-off at 8 jobs. `make
+picture` draws the final layout by cell kind.
 
 Tools
 -----
