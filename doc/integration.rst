@@ -559,7 +559,8 @@ changed nets. Sign-off's frozen check counts 253 cells added, none removed,
 resized or moved, and 579 nets rerouted (505 whose pins changed, the rest
 neighbours that the router moved). The new cells are spread through the
 logic in the gaps that fill left, none more than 12.5 um from where the
-repair put it. They feed these flops and macro pins (``make eco-cells``):
+repair put it. They feed flops and macro pins in these units (``make
+eco-cells``):
 
 .. list-table::
    :header-rows: 1
@@ -583,8 +584,8 @@ repair put it. They feed these flops and macro pins (``make eco-cells``):
      - 7
      - none
 
-Most of the others repair scan paths, where one flop's output feeds the
-next flop's SI pin. The worst hold after the ECO is +7.4 ps at FF, at
+Most of the cells that feed no macro input repair scan paths, where one
+flop's output feeds the next flop's SI pin. The worst hold after the ECO is +7.4 ps at FF, at
 ``u_ingress.u_buffer1.u_macro/wd_in[6]``, and setup at SS lost 0.34 ps.
 Clock insertion, skew and slew are as in 1.0 within 0.4 ps.
 

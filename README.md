@@ -58,9 +58,9 @@ and signed it off again with the faults check passing 6 of 6 (run 015:
 input of the 1.0 database as it was (rtl/, constraints/, flow/ and the
 Makefile's stage rules up to `build/flow/6_final.odb`).
 
-Release 1.1 adds +6 ps of hold margin at SS, TT and FF in both modes, for
-flat timing at the chip level, which can read a block's inner hold 4 to 6
-ps worse than the block alone. The hold ECO (`make eco`, scripts in eco/)
+Release 1.1 raises hold to at least +6 ps at SS, TT and FF in both modes,
+as margin for flat timing at the chip level, which can read a block's inner
+hold 4 to 6 ps worse than the block alone. The hold ECO (`make eco`, scripts in eco/)
 starts from 1.0's final database and SPEF, repairs hold to 9 ps in both
 modes, gives the endpoints that repair_timing leaves a delay cell of their
 own, places the 253 new cells with every other cell locked, and routes only
@@ -73,12 +73,12 @@ with the frozen check (253 cells added, none removed, resized or moved,
 579 nets rerouted) and the 6 ps goal on `hold_slack_ns` passing. Every
 project check passed on the ECO's database. `--release` then passed for
 both configurations on that build (`SIGNOFF PASS qe_engine: 30 passed` and
-`SIGNOFF PASS qe_engine_hold: 30 passed`, the record check among them). runs/015-hold-eco-release.rst
-is the record, and runs/014-hold-eco.rst the record of the ECO's first
-attempts and of where 1.0's hold went between global route and the routed
-database.
+`SIGNOFF PASS qe_engine_hold: 30 passed`, the record check among them).
+runs/015-hold-eco-release.rst is the record, and runs/014-hold-eco.rst the
+record of the ECO's first attempts and of where 1.0's hold went between
+global route and the routed database.
 
-Run 015 is not quite the release run that 1.1 asks for. It built 1.0 with
+Run 015 is not yet the release run that 1.1 calls for. It built 1.0 with
 `make final` and the ECO with `make eco` before `make signoff`, in one clean
 checkout with an empty build folder, rather than in one `make signoff`. Its
 first ECO sign-off failed the frozen check on a configuration fault (an
