@@ -113,7 +113,7 @@ the cells in the database, not those lines.
        legalising move 12.5 um; 504 nets lose their wires
      - 13.8 min, 13.8 GB
    * - Routing round 1
-     - stopped at the first pass on ``DRT-1231 Pin
+     - stopped in the first pass on ``DRT-1231 Pin
        g_tile\[3\].u_tile.register_a\[15\]$_DFF_P_/SE does not have access
        point``, the same pin as in run 014
      - 8.6 min, 31.8 GB
