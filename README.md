@@ -9,7 +9,7 @@ logic, one multiply), and sends result columns and a per-row selection bitmap
 out on a second 256-bit stream. It is built flat in ASAP7 at 1.1 GHz
 (909 ps), with 21 SRAM macros and about 65,000 standard cells.
 
-![Final layout of release 1.0 (run 013) by cell kind (logic green, flops blue, clock cells red, hold buffers orange, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east](runs/013-layout.png)
+![Final layout of release 1.1 (run 015) by cell kind (logic green, flops blue, clock cells red, hold buffers orange, the hold ECO's delay cells black, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east. Release 1.0's layout (run 013) is runs/013-layout.png](runs/015-eco-layout.png)
 
 Targets and results
 -------------------
