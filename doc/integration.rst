@@ -15,7 +15,9 @@ one to integrate. It adds 253 delay cells and moves nothing else, so that
 hold inside the engine keeps at least +6 ps at every corner in both modes
 (section Release 1.1 below). Release 1.0 was built from commit 3245984 and
 signed off by run 013, and release 1.1 was signed off by run 015 on the
-same 1.0 database rebuilt. The repository carries no tags, and the
+same 1.0 database rebuilt and again by its release run 016 (commit
+5841ed1), one ``make signoff`` from a clean checkout, which gave the same
+figures and the same views. The repository carries no tags, and the
 Gorham-QE README, section Releases, lists each release with its commits
 and tool versions. What is seen at the ports is specified in the
 Gorham-QE interface, and the floorplan's positions and derivations are in
@@ -201,7 +203,8 @@ Clock, hold and slew figures
 
 These figures change with every run, so they stand together in this one
 table. Release 1.0's are run 013's and release 1.1's run 015's, each on its
-final database with extracted parasitics.
+final database with extracted parasitics. Run 016 repeated run 015's
+figures exactly.
 
 .. list-table::
    :header-rows: 1
@@ -592,11 +595,10 @@ Clock insertion, skew and slew are as in 1.0 within 0.4 ps.
 Open items
 ----------
 
-Release 1.1 has nothing open in sign-off: run 015 passed every check of
-the sign-off command on both databases, every project check, and the
-release bars. The run was made in three steps (``make final``, ``make
-eco``, ``make signoff``) in one clean checkout, and one ``make signoff``
-from a clean checkout of the current commit is still to be made. Setup at
+Release 1.1 has nothing open in sign-off: its release run 016, one
+``make signoff`` from a clean checkout of 5841ed1, passed every check of
+the sign-off command on both databases and every project check, and the
+release bars passed on that build. Setup at
 SS has 8.33 ps of room in 1.1, on the multiplier operand select of tile 7.
 
 These points concern the chip as well.

@@ -18,3 +18,5 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 014 ECO 3,c1c50be,ECO placement (stopped),,,,,,,hold ECO attempt 3: SPEF read again before the leftover check; delay cells at wd_in[100] and 3 more; 253 cells and 504 nets; stopped before routing at the end of the session
 015,3f4e56e (build inputs of 3245984),sign-off (GDS),0.008671,0.0,0.001289,0,0,10982.5,make final at 12 threads on a new machine: every stage equal to run 013 (detailed route 34 min); signoff qe_engine PASS (29 passed; faults 6 of 6; figures equal to run 013's); own checks pass
 015 ECO,3f4e56e (eco/ attempt 3),sign-off (GDS),0.008327,0.0,0.007403,0,0,11000.9,hold ECO attempt 3: 253 delay cells; routing round 2 clean (round 1 DRT-1231 on the same SE pin as run 014); hold +15.0 SS +13.3 TT +7.4 FF; signoff qe_engine_hold PASS (29 passed) after the frozen except entry was removed; frozen 253 added 0 moved 579 nets rerouted; own checks pass; release 1.1
+016,5841ed1 (build inputs of 3245984),sign-off (GDS),0.008671,0.0,0.001289,0,0,10982.5,release run: one make signoff from a clean checkout at 12 threads; 1.0 rebuilt with every stage equal to runs 013 and 015; signoff qe_engine PASS (30 passed; faults 6 of 6; record 19 of 19); own checks pass; --release PASS
+016 ECO,5841ed1 (eco/ attempt 3),sign-off (GDS),0.008327,0.0,0.007403,0,0,11000.9,release run of 1.1 in the same make signoff: ECO equal to run 015 (253 delay cells; round 1 DRT-1231; round 2 clean); signoff qe_engine_hold PASS (30 passed; frozen 253 added 0 moved 579 nets rerouted; record 19 of 19); own checks pass; --release PASS; release 1.1

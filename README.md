@@ -9,19 +9,20 @@ logic, one multiply), and sends result columns and a per-row selection bitmap
 out on a second 256-bit stream. It is built flat in ASAP7 at 1.1 GHz
 (909 ps), with 21 SRAM macros and about 65,000 standard cells.
 
-![Final layout of release 1.1 (run 015) by cell kind (logic green, flops blue, clock cells red, hold buffers orange, the hold ECO's delay cells black, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east. Release 1.0's layout (run 013) is runs/013-layout.png](runs/015-eco-layout.png)
+![Final layout of release 1.1 (runs 015 and 016, equal) by cell kind (logic green, flops blue, clock cells red, hold buffers orange, the hold ECO's delay cells black, macros grey): ingress buffers at the south-west, schedule SRAM on the north edge, register-file pairs on both long edges, egress buffers at the east. Release 1.0's layout (run 013) is runs/013-layout.png](runs/015-eco-layout.png)
 
 Targets and results
 -------------------
 
 Release 1.1 is release 1.0's layout with a hold ECO on it: 253 delay cells
 added, nothing else moved, and the changed nets routed again. Release 1.0's
-figures are from run 013 (commit 3245984), which runs 014 and 015 rebuilt
-exactly. Release 1.1's are from run 015 (the build inputs of 3f4e56e, on the
+figures are from run 013 (commit 3245984), which runs 014, 015 and 016
+rebuilt exactly. Release 1.1's are from run 015 (the build inputs of
+3f4e56e), which the release run 016 (commit 5841ed1) repeated exactly, on the
 ECO's database). Timing that passes through a macro rests on the kit's
 typical-only SRAM views and is an estimate, as are power and IR drop.
 
-| Target (from the requirements) | Limit | 1.0, run 013 | 1.1, run 015 | Where |
+| Target (from the requirements) | Limit | 1.0, run 013 | 1.1, runs 015 and 016 | Where |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 909 ps, WNS >= 0 | setup slack +8.67 ps at SS (+134.9 ps at TT, +189.8 ps at FF) on extracted parasitics | +8.33 ps at SS (+133.4 ps at TT, +189.1 ps at FF) | `signoff` slack |
 | Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +5.0 ps at SS, +5.6 ps at TT (both at an ingress validity flop), +1.3 ps at FF (at a schedule SRAM data input, an estimate), in both modes | +15.0 ps at SS, +13.3 ps at TT (an ingress validity flop), +7.4 ps at FF (an ingress buffer data input, an estimate), in both modes | `signoff` slack |
@@ -78,17 +79,16 @@ runs/015-hold-eco-release.rst is the record, and runs/014-hold-eco.rst the
 record of the ECO's first attempts and of where 1.0's hold went between
 global route and the routed database.
 
-Run 015 is not yet the release run that 1.1 calls for. It built 1.0 with
-`make final` and the ECO with `make eco` before `make signoff`, in one clean
-checkout with an empty build folder, rather than in one `make signoff`. Its
-first ECO sign-off failed the frozen check on a configuration fault (an
-`except` entry for fill cells that the placement item never counts), which
-was removed, and the ECO's sign-off was run again on the same database.
-After the run, eco/final.tcl's own margin was raised from 6.5 to 7 ps,
-because our timing read 0.8 ps more hold than sign-off at TT. The ECO's
-database passes it as well (+7.40 ps). One `make signoff` from a clean
-checkout of the commit that carries these changes, followed by `--release`
-for both configurations, is still to be run.
+Run 016 is the release run of 1.1: one `make signoff THREADS=12
+SIGNOFF_JOBS=8` from a clean checkout of 5841ed1 with an empty build
+folder. It rebuilt 1.0 and the ECO with every stage's figures equal to run
+015's, and gave `SIGNOFF PASS qe_engine: 30 passed` (faults 6 of 6) and
+`SIGNOFF PASS qe_engine_hold: 30 passed` (frozen, the hold goal and the
+record check among them), with every project check passing on both
+databases. `--release` then passed for both configurations on that build.
+Its netlists, DEF files, Liberty, SDC and LEF views, pin lists and clock
+reports equal run 015's byte for byte, and its SPEF files differ only in
+their date line. runs/016-release-run.rst is the record.
 
 Known weaknesses, none of them a miss:
 
@@ -99,7 +99,7 @@ Known weaknesses, none of them a miss:
   multiplier operand select of tile 7.
 * The ECO's first routing round stops on DRT-1231 at the scan enable pin of
   `g_tile[3].u_tile.register_a[15]`, a flop whose net the ECO does not
-  touch, in runs 014 and 015 alike. eco/route.sh routes that net again in a
+  touch, in runs 014, 015 and 016 alike. eco/route.sh routes that net again in a
   second round, which ends with no marker, but the cause is not known and
   the first round costs 9 minutes.
 * Our ECO timing extracts with one set of rules for every corner and read
@@ -139,7 +139,7 @@ its tool versions, so the table gives the versions installed now as well.
 | Release | Build inputs | Figures in runs/signoff.csv | Run | OpenROAD | ORFS | signoff |
 |---|---|---|---|---|---|---|
 | 1.0 | 3245984 | 070e8e9 | 013 | not recorded (26Q2 installed now) | not recorded (the installed copy states no version) | not recorded (1.6d installed now) |
-| 1.1, signed off by run 015; one-command release run still to be made | 3245984 for the 1.0 database, eco/ of 3f4e56e for the ECO | 282ef1c | 015 | 26Q2 | no version stated | 1.6d |
+| 1.1 | 5841ed1 (3245984's inputs for the 1.0 database; the ECO of 3f4e56e, with its own margin at 7 ps and the except entry removed) | 282ef1c | 016 (release run; run 015 gave the same figures) | 26Q2 | no version stated | 1.6d |
 
 To rebuild release 1.0 and run its release bars, we check out its build
 commit in a fresh clone, so that the build folder starts empty, and run the
@@ -157,7 +157,7 @@ at 3245984 still holds run 012's, so run 013's file is brought in from
     signoff run signoff/qe_engine.toml --release -j 10 --out build/signoff/release
 
 Release 1.1 is rebuilt from the current commit, whose runs/signoff.csv holds
-run 015's figures for both configurations. `make signoff` builds 1.0, signs
+run 015's figures for both configurations, which run 016 repeated. `make signoff` builds 1.0, signs
 it off, builds the ECO on it and signs that off, with every project check
 on both databases:
 
@@ -221,7 +221,9 @@ and the same checks on its database. It runs outside CI. At 12 threads run
 faster machine, took 93 minutes to the final database (global placement 11
 minutes, global route with its repair 28, detailed route 34 at a 32 GB
 peak), 45 minutes for the ECO (its routing rounds 9 and 18 minutes at a
-32 GB peak), and about 20 minutes for each sign-off at 8 jobs. `make
+32 GB peak), and about 20 minutes for each sign-off at 8 jobs. Run 016,
+the release run on the same machine, took 3 hours 29 minutes for the whole
+`make signoff`, and its two release runs 25 minutes side by side. `make
 picture` draws the final layout by cell kind.
 
 Tools
