@@ -127,9 +127,9 @@ Sign-off
 The frozen check's figures in the ECO's report are cells_added 253,
 cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 579, and
 the goal on ``hold_slack_ns`` read 0.007403 against at least 0.006. The
-figures that each configuration wrote equal run 015's in runs/signoff.csv,
-which is what the record check compares, and run 015's sign-off counts
-were 29 only because it ran with ``--record``.
+record check found each configuration's figures equal to run 015's in
+runs/signoff.csv. Run 015's sign-off counted 29 items, not 30, only
+because it ran with ``--record``, under which that check does not apply.
 
 Every project check passed on both databases, with no FAIL line in the log:
 the floorplan rules, clock insertion 318.3 ps and skew 43.7 ps at SS on
@@ -156,9 +156,10 @@ We compared this run's outputs with those of run 015's build, which the
 machine still held. For both databases, 1.0 and the ECO, these are equal
 byte for byte: the netlists (with and without physical cells), the DEF,
 the Liberty views at all three corners, the SDC files of both modes, the
-LEF, the pin list and the clock reports at SS and FF (the last two as
-copied to runs/013-handoff/ and runs/015-handoff/, apart from each copy's
-line that says where it came from). The ECO's layout pictures are equal
+LEF, the pin list and the clock reports at SS and FF. The pin lists and
+clock reports also equal the copies in runs/013-handoff/ and
+runs/015-handoff/, apart from each copy's line that says where it came
+from. The ECO's layout pictures are equal
 too, so runs/015-eco-layout.png and runs/015-eco-zoom.png show this run's
 layout. The SPEF files differ only in their ``*DATE`` line. The databases
 and GDS files hold dates of their own and were not compared.
