@@ -18,8 +18,8 @@ Release 1.1 is release 1.0's layout with a hold ECO on it: 253 delay cells
 added, nothing else moved, and the changed nets routed again. Release 1.0's
 figures are from run 013 (commit 3245984), which runs 014, 015 and 016
 rebuilt exactly. Release 1.1's are from run 015 (the build inputs of
-3f4e56e), which the release run 016 (commit 5841ed1) repeated exactly, on the
-ECO's database). Timing that passes through a macro rests on the kit's
+3f4e56e, on the ECO's database), which the release run 016 (commit
+5841ed1) repeated exactly. Timing that passes through a macro rests on the kit's
 typical-only SRAM views and is an estimate, as are power and IR drop.
 
 | Target (from the requirements) | Limit | 1.0, run 013 | 1.1, runs 015 and 016 | Where |
@@ -157,9 +157,9 @@ at 3245984 still holds run 012's, so run 013's file is brought in from
     signoff run signoff/qe_engine.toml --release -j 10 --out build/signoff/release
 
 Release 1.1 is rebuilt from the current commit, whose runs/signoff.csv holds
-run 015's figures for both configurations, which run 016 repeated. `make signoff` builds 1.0, signs
-it off, builds the ECO on it and signs that off, with every project check
-on both databases:
+run 015's figures for both configurations, which run 016 repeated. `make
+signoff` builds 1.0, signs it off, builds the ECO on it and signs that off,
+with every project check on both databases:
 
     git clone . ../gorham-qe-1.1
     cd ../gorham-qe-1.1
