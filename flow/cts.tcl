@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_BUILD)/3_scan.odb
+read_db $::env(FLOW_BUILD)/3_spares.odb
 design_setup
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -635,15 +635,10 @@ for { set round 0 } { $round < 6 } { incr round } {
 global_connect
 
 # constraints on the built tree
-# Port budgets now count from the tree's mean arrival. The SDC picks the
-# register nearest that mean from the arrivals that the timer has when it is
-# read, so the wires are estimated first. Read on bare wires in run 012, it
-# took a register that the extracted wires put 9.0 ps late, and every input
-# port's hold read 9.0 ps better than at sign-off.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+# Port budgets now count from the tree's mean arrival. Read on bare wires in
+# run 012, the SDC took a register that the extracted wires put 9.0 ps late,
+# and every input port's hold read 9.0 ps better than at sign-off.
+constraints_on_wires $::env(SDC_FILE) placement
 report_clock_skew
 report_clock_latency -clocks clk_core > $reports/4_cts_latency.txt
 
@@ -659,7 +654,7 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
-source [file join [file dirname [info script]] port_hold.tcl]
+source [file join [file dirname [info script]] delay_cells.tcl]
 repair_port_hold 25 port_hold_cts
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -1,10 +1,9 @@
+set flow_corners {slow typical fast}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_BUILD)/5_eco.odb
+read_db $::env(FLOW_BUILD)/5_post.odb
 design_setup
 set reports $::env(FLOW_REPORTS)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # fill and placement
 check_placement -verbose
@@ -24,28 +23,14 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(FLOW_BUILD)/6_final
 write_verilog -include_pwr_gnd $::env(FLOW_BUILD)/6_final_physical.v
 
 # parasitics
-# One rule set serves both corners, and each corner reads the file.
+# One rule set serves every corner, and each corner reads the file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_BUILD)/6_final.spef
-}
-# The SDC is read again on the extracted wires, so that the port delays count
-# from the register that they put nearest the mean clock arrival, as at
-# sign-off. The parasitics follow once more for the loads that it sets.
-read_sdc $::env(SDC_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_BUILD)/6_final.spef
-}
 
-# timing at both corners
-foreach corner {slow fast} {
-  utl::info FLW 71 [format "%s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps." \
-    $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+# timing in both modes at every corner
+time_routed "Final" $::env(FLOW_BUILD)/6_final.spef 0.0
+constraints_on_wires $::env(SDC_FILE) $::env(FLOW_BUILD)/6_final.spef
 report_clock_skew
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/6_final_endpoints.txt
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew capacitance fanout} > $reports/6_final_paths.txt

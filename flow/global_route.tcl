@@ -1,10 +1,9 @@
+set flow_corners {slow typical fast}
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(FLOW_BUILD)/4_cts.odb
 design_setup
 set reports $::env(FLOW_REPORTS)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # routing layers
 # Signals use M2 to M7 and clocks M5 to M7. M2 and M3 lose a share of their
@@ -15,6 +14,11 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# wire values
+# They are set after set_wire_rc, which keeps M5's platform values for the
+# clock estimates of later placement steps.
+use_fitted_wires
+
 # global route
 pin_access
 global_route \
@@ -23,47 +27,56 @@ global_route \
   -verbose
 
 # timing on the routes
-# The SDC is read again on these wires, so that the port delays count from
-# the register that they put nearest the mean clock arrival (flow/cts.tcl).
-estimate_parasitics -global_routing
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+constraints_on_wires $::env(SDC_FILE) global_routing
+report_corners "Global route" func
 
-# repair on route parasitics
+# electrical repair
 # The enable's case is lifted as in the tree stage, so that the shift paths
-# keep their hold repair.
-# Slew is repaired to 25% under the limit, because routed wires to the
-# scattered clock-gate clones came out up to 18% slower than these estimates.
+# keep their hold repair. Slew is repaired to 25% under the limit, because
+# routed wires to the scattered clock-gate clones came out up to 18% slower
+# than these estimates.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
+# timing repair in both modes at every corner
+# Hold is repaired to the 7 ps that the post-route stage keeps, plus the mean
+# loss from these estimates to the extracted wires and 3 ps. Single endpoints
+# lose more, and the post-route stage takes them (doc/floorplan.rst, section
+# Hold margins).
+set hold_margin 11
 estimate_parasitics -global_routing
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+
+constraints_on_wires constraints/shift.sdc global_routing
+report_corners "Before shift repair" shift
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# port hold
 # The global router must be in its incremental mode before the port delay
 # cells are made, or legalising them stops it on nets it does not know
 # (signal 11 in addDirtyNet).
-source [file join [file dirname [info script]] port_hold.tcl]
+constraints_on_wires $::env(SDC_FILE) global_routing
+unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] delay_cells.tcl]
 global_route -start_incremental
-repair_port_hold 20 port_hold_grt
+repair_port_hold [expr { $hold_margin + 10 }] port_hold_grt
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 global_connect
 check_placement -verbose
 
-# timing at both corners
-estimate_parasitics -global_routing
+# timing in both modes
+foreach mode {shift func} {
+  constraints_on_wires constraints/$mode.sdc global_routing
+  report_corners "After repair" $mode
+}
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

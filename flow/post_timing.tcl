@@ -1,0 +1,50 @@
+set flow_corners {slow typical fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+set build $::env(FLOW_BUILD)
+set reports $::env(FLOW_REPORTS)
+read_db $build/5_post_routed.odb
+design_setup
+
+check_placement -verbose
+if { ![design_is_routed] } {
+  utl::error FLW 190 "The design has unrouted nets."
+}
+
+# The database is written ahead of extraction, which drops the router's
+# patches from the database in memory. It takes the stage's name only once
+# timing has been judged.
+write_db $build/5_post_timed.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_post.spef
+
+# timing in both modes at every corner
+# Negative slack fails the stage. Hold above 0 but under the margin leaves
+# the database to the sign-off goal, with the endpoints named.
+set hold_margin [expr { [info exists ::env(POST_HOLD_MARGIN)] ? $::env(POST_HOLD_MARGIN) : 7.0 }]
+set misses [time_routed "After repair" $build/5_post.spef $hold_margin]
+set negative 0
+foreach miss $misses {
+  lassign $miss mode corner check slack
+  if { $slack < 0 } {
+    utl::warn FLW 191 [format "%s %s: %s slack %.2f ps is negative." $mode $corner $check $slack]
+    incr negative
+    continue
+  }
+  constraints_on_wires constraints/$mode.sdc $build/5_post.spef
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+    -group_path_count 50 -endpoint_path_count 1] {
+    lappend endpoints [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  utl::warn FLW 192 [format "%s %s: hold %.2f ps is under the margin of %.1f ps at %s." $mode $corner $slack \
+    $hold_margin [join $endpoints {, }]]
+}
+if { $negative != 0 } {
+  utl::error FLW 193 "$negative corner and mode figures have negative slack."
+}
+if { [llength $misses] == 0 } {
+  utl::info FLW 194 [format "Every corner and mode meets setup and holds %.1f ps of hold." $hold_margin]
+}
+file rename -force $build/5_post_timed.odb $build/5_post.odb
