@@ -215,6 +215,122 @@ chains 0 to 12 (817 flops) invert and chains 13 to 15 (818 flops) do not.
 scripts/scan_chains.tcl traces the chains and writes their lengths and
 polarities for the shift simulation.
 
+Spare cells
+-----------
+
+Groups of spare gates are spread over the standard-cell area, so that a
+later fix can be made in metal alone. flow/spares.tcl adds them after the
+chains are stitched and before the clock tree. Every point of the row area
+must lie within 25 um of a group's centre.
+
+The core is cut into a grid of 11 x 6 cells of 24.94 x 22.68 um, and each
+grid cell gets one group at its centre. No point of a grid cell is more than
+half its diagonal, 16.9 um, from that centre. Where the centre falls on a
+macro, its halo or a bank channel, the group moves to the nearest place in
+the same grid cell that has room for it in three rows, which puts it beside
+the macro. A group that would land within half a pitch of another is left
+out, and so are grid cells that lie wholly under macros. This gives 58
+groups, 18 of them moved beside a macro. Three grid cells under IN0, two
+under the schedule SRAM and three over register-file pairs have none of
+their own. scripts/spare_cells.tcl samples the row area on a 1 um grid and
+at the ends of every row, and the farthest point lies 17.5 um from its
+nearest group, at the east edge beside OUT0.
+
+The kinds follow the fixes that this RTL is likely to need: the control of
+the sequencer and the stream handshakes, the step, strip and lag counters,
+and the muxes of the operand select, the crossbar and the egress words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - In all
+     - Typical fix
+   * - ``inv``
+     - INVx1
+     - 3
+     - 174
+     - an enable or valid of the wrong polarity, and the inverted select of
+       a mux built from ``ao22``
+   * - ``nand2``
+     - NAND2x1
+     - 3
+     - 174
+     - a missing term in a decode or enable, and an AND with an inverter
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - 116
+     - a stall or clear that must also block a handshake or a counter
+   * - ``ao22``
+     - AO22x1
+     - 2
+     - 116
+     - one bit of a two-way mux on the datapath, or an enable made of two
+       qualified terms
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - 58
+     - a ready or load condition of the form (a or b) and c, inverted
+   * - ``xnor2``
+     - XNOR2x2
+     - 1
+     - 58
+     - a counter bit or an equality compare, such as a wrong wrap value
+   * - ``buf``
+     - BUFx2
+     - 2
+     - 116
+     - a split load, or hold delay on one path, as the flow's own delay cells
+   * - ``dff``
+     - DFFHQNx1
+     - 2
+     - 116
+     - a missing pipeline or handshake register, or a sticky status bit
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - 58
+     - holds every input of its group low
+
+A group is 17 cells and 1.88 um2, so the 986 cells take 109.1 um2. That is
+1.08% of the standard-cell area (fill, decap and taps left out) when they
+are added, and 1.00% after the clock tree and its repair. The later repair
+stages add a few hundred um2, so the final share stays near 1%. The gates
+and tie cells are RVT, the flavour of 45,960 of the 51,870 logic cells of
+the netlist, and the flops are LVT like all 13,074 of its flops. A swap of
+flavour changes the cell's implant layers, so it could not be part of a
+metal-only fix.
+
+Each group's TIELOx1 drives every input of the group, the flops' D included,
+and every output is left open. Gates, tie cells and tie nets are dont_touch,
+so that repair neither removes, resizes nor buffers them. Note that the
+database then refuses any new connection to them (ODB-0369), so an ECO
+clears dont_touch on the cells it uses before it connects them. The flops
+are not dont_touch, because the tree builder stops on a flop that is
+(ODB-0370). They drive nothing and no timing path starts or ends at them, so
+repair leaves them alone.
+
+The spare flops are plain DFFHQNx1, clocked from the clk_core net that
+flow/cts.tcl builds its tree from. The tree builder gives them leaves like
+any free flop, and the leaf balance and the skew figures count them, so an
+ECO that uses one needs no new clock wire. They are added after stitching,
+so flow/scan.tcl never sees them, and they stay off the chains.
+scripts/scan_chains.tcl counts every flop without scan as a miss except
+those named as spares. A flop that an ECO puts into use is therefore neither
+scanned nor covered by the shift simulation.
+
+Every spare is named ``spare_rROW_cCOLUMN_KIND_N``, with rows counted from
+the south and columns from the west from 0, for example
+``spare_r3_c5_nand2_1``. The tie cell of that group is ``spare_r3_c5_tie``
+and its net ``spare_r3_c5_tie_low``. ``make spare-list`` writes the
+instance, kind, master and lower-left corner of every spare to
+``build/handoff/spare_cells.txt``, and ``make picture`` draws the groups in
+purple.
+
 Clock tree
 ----------
 

@@ -13,6 +13,8 @@ foreach inst [$block getInsts] {
   }
   if { [[$inst getMaster] isBlock] } {
     set kind macros
+  } elseif { [string match spare_* $name] } {
+    set kind spares
   } elseif { [regexp {^(ICG|DLL)} $master_name] || [regexp {^(clkbuf|clock_|delaybuf)} $name] } {
     set kind clock
   } elseif { [regexp {^hold[0-9]+$} $name] } {

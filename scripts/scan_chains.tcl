@@ -327,6 +327,23 @@ foreach flop $scan_flops {
     lappend missing [plain_name $flop]
   }
 }
-verdict [expr { [llength $scan_flops] > 0 && ![llength $missing] && ![llength $problems] }] \
-  "scan_coverage [expr { [llength $scan_flops] - [llength $missing] }] of [llength $scan_flops] scan flops on one chain each in $database[expr { [llength $missing] ? ", off chain: [join [lrange $missing 0 4] {, }]" : "" }]"
+
+# flops without scan
+# A plain flop is a miss too, except a spare (spare_*), which stays off the
+# chains and is wired up only by a metal ECO.
+set plain_flops {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(DFF|ASYNC_DFF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [string match spare_* [plain_name $inst]] } {
+    incr spare_flops
+  } else {
+    lappend plain_flops [plain_name $inst]
+  }
+}
+verdict [expr { [llength $scan_flops] > 0 && ![llength $missing] && ![llength $plain_flops] && ![llength $problems] }] \
+  "scan_coverage [expr { [llength $scan_flops] - [llength $missing] }] of [llength $scan_flops] scan flops on one chain each,\
+  [llength $plain_flops] other flops without scan, $spare_flops spare flops left off, in $database[expr { [llength $missing] ? ", off chain: [join [lrange $missing 0 4] {, }]" : "" }][expr { [llength $plain_flops] ? ", without scan: [join [lrange $plain_flops 0 4] {, }]" : "" }]"
 exit [expr { $failures ? 1 : 0 }]
