@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+"""A copy of the comparison's reports without the worst estimated FF hold endpoint of clk_core in the routed report."""
+import os
+import re
+import shutil
+import sys
+
+source, folder = sys.argv[1:3]
+shutil.rmtree(folder, ignore_errors=True)
+shutil.copytree(source, folder)
+
+clock = None
+worst = None
+with open(os.path.join(folder, "kit_func_fast_hold.txt")) as report:
+    for line in report:
+        group = re.match(r"^min_delay/hold group (\S+)", line)
+        if group:
+            clock = group.group(1)
+        elif clock == "clk_core" and re.match(r"^\S+ \(\S+\)\s+-?[\d.]+", line):
+            worst = line.split()[0]
+            break
+if worst is None:
+    sys.exit("no clk_core endpoint in kit_func_fast_hold.txt")
+
+listed = os.path.join(folder, "routed_func_fast_hold_listed.txt")
+with open(listed) as report:
+    lines = [line for line in report if line.split()[:1] != [worst]]
+with open(listed, "w") as report:
+    report.writelines(lines)
+print(f"{worst} left out of {listed}")
