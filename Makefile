@@ -20,17 +20,18 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_REPORTS := $(REPORTS)
 export SDC_FILE
 
-.PHONY: synth floorplan place scan cts global-route route eco final gds lef liberty netlist sdc spef views picture signoff \
+.PHONY: synth floorplan place scan spares cts global-route route post-route final gds lef liberty netlist sdc spef views picture signoff \
   ci-flow feed-points clean ci ci-bench ci-layout check-floorplan check-floorplan-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 scan: $(BUILD)/3_scan.odb
+spares: $(BUILD)/3_spares.odb
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_eco.odb
+post-route: $(BUILD)/5_post.odb
 final: $(BUILD)/6_final.odb
 
 # continuous integration
@@ -176,15 +177,23 @@ $(BUILD)/3_scan.stamp: $(BUILD)/3_place.odb $(SDC_FILE) flow/setup.tcl flow/scan
 $(BUILD)/3_scan.odb: $(BUILD)/3_scan.stamp
 	$(call openroad_stage,3_scan,scan)
 
+# spare cells, after stitching so that their flops stay off the chains
+$(BUILD)/3_spares.stamp: $(BUILD)/3_scan.odb $(SDC_FILE) flow/setup.tcl flow/spares.tcl FORCE
+	$(update_stamp)
+
+$(BUILD)/3_spares.odb: $(BUILD)/3_spares.stamp
+	$(call openroad_stage,3_spares,spares)
+
 # clock tree, then setup and hold repair at both corners
-$(BUILD)/4_cts.stamp: $(BUILD)/3_scan.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/port_hold.tcl FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_spares.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/delay_cells.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call openroad_stage,4_cts,cts)
 
-# global route and repair on its parasitics
-$(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb $(SDC_FILE) flow/setup.tcl flow/global_route.tcl flow/port_hold.tcl FORCE
+# global route and repair in both modes on its parasitics, with the fitted wire values
+$(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb $(SDC_FILE) constraints/shift.sdc flow/setup.tcl flow/wire_rc.tcl \
+  flow/global_route.tcl flow/delay_cells.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
@@ -199,15 +208,36 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb ;
 
-# ECO on the routed database
-$(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILE) flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/port_hold.tcl FORCE
+# repair on the extracted wires, in both modes at every corner
+# The stage runs its OpenROAD sessions from a script, since a routing round
+# that stops on DRT-1231 runs again in a session of its own.
+$(BUILD)/5_post.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILE) constraints/shift.sdc flow/setup.tcl \
+  flow/wire_rc.tcl flow/delay_cells.tcl flow/post_route.sh flow/post_repair.tcl flow/post_reroute.tcl flow/post_timing.tcl FORCE
 	$(update_stamp)
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
-	$(call openroad_stage,5_eco,eco)
+$(BUILD)/5_post.odb: $(BUILD)/5_post.stamp
+	/usr/bin/time -f "5_post: %e s elapsed, %M kB peak" -o $(LOGS)/5_post.time \
+	  env THREADS=$(THREADS) flow/post_route.sh 2>&1 | tee $(LOGS)/5_post.log
+	@cat $(LOGS)/5_post.time
+
+$(BUILD)/5_post.spef: $(BUILD)/5_post.odb ;
+
+# A database whose hold lies between 0 and the stage's margin is kept, with
+# its endpoints named. The stage's timing session is run on the routed
+# database with a margin that no endpoint meets.
+.PHONY: post-route-margin
+POST_MARGIN_TEST := build/checks/post_margin
+post-route-margin: $(BUILD)/5_route.odb
+	@mkdir -p $(POST_MARGIN_TEST)/logs $(POST_MARGIN_TEST)/reports
+	rm -f $(POST_MARGIN_TEST)/5_post.odb
+	cp $(BUILD)/5_route.odb $(POST_MARGIN_TEST)/5_post_routed.odb
+	FLOW_BUILD=$(POST_MARGIN_TEST) FLOW_REPORTS=$(POST_MARGIN_TEST)/reports POST_HOLD_MARGIN=40 \
+	  $(OPENROAD) flow/post_timing.tcl > $(POST_MARGIN_TEST)/logs/timing.log 2>&1
+	grep 'FLW-0192.* hold .* is under the margin of 40.0 ps at ' $(POST_MARGIN_TEST)/logs/timing.log | cut -c1-240
+	test -f $(POST_MARGIN_TEST)/5_post.odb
 
 # final database, DEF, netlist, SDC and parasitics
-$(BUILD)/6_final.stamp: $(BUILD)/5_eco.odb $(SDC_FILE) flow/setup.tcl flow/final.tcl FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_post.odb constraints/shift.sdc $(SDC_FILE) flow/setup.tcl flow/final.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
@@ -237,7 +267,7 @@ liberty: $(LIBERTY_VIEWS)
 netlist: $(FINAL_DIR)/6_final.v $(FINAL_DIR)/6_final_physical.v
 sdc: $(SDC_VIEWS)
 spef: $(FINAL_DIR)/6_final.spef
-views: gds lef liberty netlist sdc spef pin-list clock-report
+views: gds lef liberty netlist sdc spef pin-list clock-report spare-list
 picture: $(FINAL_DIR)/6_final.png
 
 $(BUILD)/6_final_physical.v: $(BUILD)/6_final.odb ;
@@ -328,10 +358,8 @@ $(FINAL_DIR)/6_final.png: $(FINAL_DIR)/6_final.odb flow/layout_picture.tcl flow/
 
 # sign-off
 # The command judges the flow's final layout, and the project's own checks
-# follow. The hold ECO is then built on that layout, and the command and the
-# same checks judge it with its own configuration. All of them run, and any
-# failure fails the target.
-PROJECT_CHECKS ?= check-floorplan checks check-views
+# follow. All of them run, and any failure fails the target.
+PROJECT_CHECKS ?= check-floorplan checks check-views check-handoff
 
 signoff: views
 	status=0; \
@@ -339,8 +367,6 @@ signoff: views
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory -k $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # power feed points for sign-off
@@ -354,5 +380,6 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include scripts/intent.mk
+include scripts/wire_rc.mk
 
 FORCE:

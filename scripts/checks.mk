@@ -6,11 +6,11 @@ BUILD ?= build/flow
 FINAL_DIR ?= $(BUILD)
 CHECKS_OUT ?= build/checks
 
-.PHONY: checks check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset
+.PHONY: checks check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset check-spares
 
 # own checks on the final database
 # FINAL_DIR=build/eco and CHECKS_OUT=build/eco/checks run them on the hold ECO's.
-checks: check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset
+checks: check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset check-spares
 
 # Both corners run, and either failing fails the target.
 check-clock:
@@ -21,10 +21,10 @@ check-clock:
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	exit $$status
 
-# The flow's port delay cells and the hold ECO's cells are BUFx2 under names
+# The flow's port and post-route delay cells and the hold ECO's cells are BUFx2 under names
 # of their own, so they are named here.
 check-hold:
-	CHECK_DB=$(FINAL_DIR)/6_final.odb HOLD_NAMES='port_hold_* hold_eco_*' $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+	CHECK_DB=$(FINAL_DIR)/6_final.odb HOLD_NAMES='port_hold_* hold_eco_* hold_post_*' $(CHECK_OPENROAD) scripts/hold_buffers.tcl
 
 check-vt:
 	CHECK_DB=$(FINAL_DIR)/6_final.odb $(CHECK_OPENROAD) scripts/vt_share.tcl
@@ -42,7 +42,11 @@ check-scan-shift: check-scan-chains
 check-reset:
 	scripts/reset_xcheck.sh
 
-.PHONY: check-clock-bad check-hold-bad check-vt-bad check-utilisation-bad check-scan-chains-bad check-scan-shift-bad check-reset-bad check-bench-reset-bad
+check-spares:
+	CHECK_DB=$(FINAL_DIR)/6_final.odb $(CHECK_OPENROAD) scripts/spare_cells.tcl
+
+.PHONY: check-clock-bad check-hold-bad check-vt-bad check-utilisation-bad check-scan-chains-bad check-scan-shift-bad check-reset-bad check-bench-reset-bad \
+  check-spares-bad
 
 # a macro clock pin hung straight on the clk_core port
 check-clock-bad:
@@ -96,7 +100,7 @@ check-utilisation-bad:
 	! CHECK_DB=$(BAD)/utilisation_floorplan.odb $(CHECK_OPENROAD) scripts/utilisation.tcl > $(BAD)/utilisation.log
 	grep '^FAIL starting_utilisation [0-9]' $(BAD)/utilisation.log
 
-# one scan flop's SI moved onto scan_in[0]
+# one scan flop's SI moved onto scan_in[0], and a plain flop that is no spare
 check-scan-chains-bad:
 	@mkdir -p $(BAD)
 	printf '%s\n' \
@@ -105,11 +109,13 @@ check-scan-chains-bad:
 	  'set pin [$$flop findITerm SI]' \
 	  '$$pin disconnect' \
 	  '$$pin connect [[$$block findBTerm {scan_in[0]}] getNet]' \
+	  'odb::dbInst_create $$block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] u_sequencer.unscanned' \
 	  'write_db $(BAD)/scan_fork.odb' \
 	  | $(CHECK_OPENROAD) -db $(FINAL_DIR)/6_final.odb
 	! CHECK_DB=$(BAD)/scan_fork.odb CHAIN_FILE=$(BAD)/scan_fork_chains.txt \
 	  $(CHECK_OPENROAD) scripts/scan_chains.tcl > $(BAD)/scan_chains.log
 	grep '^FAIL scan_stitching [0-9]' $(BAD)/scan_chains.log
+	grep '^FAIL scan_coverage .* 1 other flops without scan, .*without scan: u_sequencer.unscanned$$' $(BAD)/scan_chains.log
 
 # one scan input tied to scan_en in the final netlist
 check-scan-shift-bad:
@@ -120,6 +126,14 @@ check-scan-shift-bad:
 	! SCAN_NETLIST=$(BAD)/scan_tied.v CHAIN_FILE=$(BAD)/scan_chains.txt SCAN_BUILD=$(BAD)/scan \
 	  scripts/scan_shift.sh > $(BAD)/scan_shift.log
 	grep '^FAIL scan_shift [0-9]* of' $(BAD)/scan_shift.log
+
+# the spare group at the north-west corner removed, and one spare input left open
+check-spares-bad:
+	@mkdir -p $(BAD)
+	BAD_DB=$(BAD)/spares_faults.odb $(CHECK_OPENROAD) -db $(FINAL_DIR)/6_final.odb tests/cases/spares_bad/faults.tcl
+	! CHECK_DB=$(BAD)/spares_faults.odb $(CHECK_OPENROAD) scripts/spare_cells.tcl > $(BAD)/spares.log
+	grep '^FAIL spare_reach [0-9.]* um ' $(BAD)/spares.log
+	grep '^FAIL spare_inputs .*_nand2_1/A is unconnected' $(BAD)/spares.log
 
 # core reset never asserted
 check-reset-bad:

@@ -1,4 +1,4 @@
-# pin list and clock report for chip integration
+# pin list, clock report and spare-cell list for chip integration
 
 BUILD ?= build/flow
 HANDOFF ?= build/handoff
@@ -8,7 +8,7 @@ HANDOFF_DB ?= $(FINAL_DIR)/6_final.odb
 HANDOFF_SPEF ?= $(FINAL_DIR)/6_final.spef
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads 3 -exit
 
-.PHONY: pin-list clock-report pin-list-bad clock-report-bad
+.PHONY: pin-list clock-report spare-list pin-list-bad clock-report-bad
 
 pin-list: $(HANDOFF)/pin_list.txt
 
@@ -16,6 +16,14 @@ $(HANDOFF)/pin_list.txt: $(HANDOFF_DB) scripts/pin_list.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	CHECK_DB=$(HANDOFF_DB) PIN_LIST=$@ $(HANDOFF_OPENROAD) scripts/pin_list.tcl > $(HANDOFF)/pin_list.log 2>&1; \
 	  status=$$?; grep '^PASS\|^FAIL' $(HANDOFF)/pin_list.log; exit $$status
+
+# The list goes out only when every spare rule passes on the same database.
+spare-list: $(HANDOFF)/spare_cells.txt
+
+$(HANDOFF)/spare_cells.txt: $(HANDOFF_DB) scripts/spare_cells.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	CHECK_DB=$(HANDOFF_DB) SPARE_LIST=$@ $(HANDOFF_OPENROAD) scripts/spare_cells.tcl > $(HANDOFF)/spare_cells.log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL' $(HANDOFF)/spare_cells.log; exit $$status
 
 # The report goes to integration whether or not clk_core meets its insertion
 # and skew limits, since check-clock judges those and the report carries the
@@ -47,3 +55,23 @@ clock-report-bad: $(BUILD)/4_cts.odb
 	  > $(HANDOFF_BAD)/clock_report.log 2>&1 || true
 	! { $(call clock_report_complete,$(HANDOFF_BAD)/clock_report.log); }
 	grep '^FAIL clock_pins [0-9]* flop .* 1 pins unresolved' $(HANDOFF_BAD)/clock_report.log
+
+# The chip's view of the engine is release 1.1's: the LEF abstract and the
+# pin list equal those in runs/015-handoff/ but for the lines that name their
+# source.
+RELEASED_VIEWS := runs/015-handoff
+
+.PHONY: check-handoff check-handoff-bad
+
+check-handoff: $(FINAL_DIR)/qe_engine.lef $(HANDOFF)/pin_list.txt
+	status=0; \
+	scripts/compare_handoff.py $(RELEASED_VIEWS)/qe_engine.lef $(FINAL_DIR)/qe_engine.lef || status=1; \
+	scripts/compare_handoff.py $(RELEASED_VIEWS)/pin_list.txt $(HANDOFF)/pin_list.txt || status=1; \
+	exit $$status
+
+# in_tdata[0] moved one track east in the abstract
+check-handoff-bad: $(FINAL_DIR)/qe_engine.lef
+	@mkdir -p $(HANDOFF_BAD)
+	tests/cases/handoff_bad/move_pin.py $< $(HANDOFF_BAD)/qe_engine_moved.lef
+	! scripts/compare_handoff.py $(RELEASED_VIEWS)/qe_engine.lef $(HANDOFF_BAD)/qe_engine_moved.lef > $(HANDOFF_BAD)/handoff.log
+	grep '^FAIL handoff_equal .* differs from .* in [0-9]* lines' $(HANDOFF_BAD)/handoff.log

@@ -9,6 +9,17 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# The chip's view of the engine is that of release 1.1: its die, rows, pins
+# and macros, written by scripts/outline_def.tcl.
+[frozen]
+start = "runs/015-handoff/qe_engine_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# hold margin for flat timing at the chip level
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # white-box checks (make check-intent), each failing on a mutant that survives the bench
 [[fault]]
 name = "mutant_1_core_ready_without_link"
