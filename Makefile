@@ -223,14 +223,16 @@ $(BUILD)/5_post.odb: $(BUILD)/5_post.stamp
 $(BUILD)/5_post.spef: $(BUILD)/5_post.odb ;
 
 # A database whose hold lies between 0 and the stage's margin is kept, with
-# its endpoints named. The stage's timing session is run on the routed
-# database with a margin that no endpoint meets.
+# its endpoints named. The stage's timing session is run on a routed
+# database (POST_MARGIN_DB, by default the flow's own, which is not rebuilt
+# for it) with a margin that no endpoint meets.
 .PHONY: post-route-margin
 POST_MARGIN_TEST := build/checks/post_margin
-post-route-margin: $(BUILD)/5_route.odb
+POST_MARGIN_DB ?= $(BUILD)/5_route.odb
+post-route-margin:
 	@mkdir -p $(POST_MARGIN_TEST)/logs $(POST_MARGIN_TEST)/reports
 	rm -f $(POST_MARGIN_TEST)/5_post.odb
-	cp $(BUILD)/5_route.odb $(POST_MARGIN_TEST)/5_post_routed.odb
+	cp $(POST_MARGIN_DB) $(POST_MARGIN_TEST)/5_post_routed.odb
 	FLOW_BUILD=$(POST_MARGIN_TEST) FLOW_REPORTS=$(POST_MARGIN_TEST)/reports POST_HOLD_MARGIN=40 \
 	  $(OPENROAD) flow/post_timing.tcl > $(POST_MARGIN_TEST)/logs/timing.log 2>&1
 	grep 'FLW-0192.* hold .* is under the margin of 40.0 ps at ' $(POST_MARGIN_TEST)/logs/timing.log | cut -c1-240

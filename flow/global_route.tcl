@@ -44,8 +44,8 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # timing repair in both modes at every corner
 # Hold is repaired to the 7 ps that the post-route stage keeps, plus the mean
 # loss from these estimates to the extracted wires and 3 ps. Single endpoints
-# lose more, and the post-route stage takes them (doc/floorplan.rst, section
-# Hold margins).
+# lose more, and the post-route stage takes them (Gorham-QE floorplan and
+# power grid, section Routing and timing repair).
 set hold_margin 11
 estimate_parasitics -global_routing
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -59,9 +59,15 @@ proc design_setup { } {
 # matches nothing stops the stage. read_sdc adds to the constraints already
 # read, and a mode read after another would keep its exceptions, so the
 # timer's constraints are cleared first.
+# The installation's at_mean_arrival refuses a second input delay on a port
+# that had one with a reference pin, and keeps that record outside the
+# timer, so the record is cleared with the timer.
 proc clear_constraints { } {
   if { [info exists ::constraints_read] } {
     sta::clear_sta
+    if { [info exists ::clock_arrival::referenced] } {
+      set ::clock_arrival::referenced {}
+    }
     unset ::constraints_read
   }
 }
