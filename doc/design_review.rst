@@ -4,7 +4,8 @@ Gorham-QE design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it by reading and arithmetic. A second review of the plan added cases
-S1 to S6. Every finding below held for the plan as it stood, and the
+S1 to S6, and a review of the plan for release 1.2 (the
+re-implementation at 1.1's outline and pins) added F1 to F5. Every finding below held for the plan as it stood, and the
 specification (doc/plan.rst, doc/interface.rst) carries each fix. The last
 column names the test or run that covers the finding. Runs are those of the
 testbench (doc/verification.rst) unless another check is named.
@@ -150,3 +151,49 @@ testbench (doc/verification.rst) unless another check is named.
        16 x ``NCOLS`` is discarded and ``BATCH_ERR`` set.
      - ``core_reset`` (reset after beat 20 of 64) and ``review`` (early and
        late ``in_tlast``)
+   * - F1
+     - A post-route stage that failed whenever its 6 to 7 ps margin was
+       missed would leave no final database, and the Makefile deletes a
+       failed target's output, as it did to run 014's ECO database with one
+       SRAM pin at +1.29 ps.
+     - high
+     - The post-route stage fails only on negative slack, a marker or an
+       open net. Hold between 0 and its margin leaves the database, with a
+       warning that names the endpoints, to the sign-off goal.
+     - ``make post-route-margin`` (the stage's timing session with a 40 ps
+       margin, run 018); the whole stage has not run yet
+   * - F2
+     - Comparing global route with the final database measures the repair
+       made after routing, not the wire estimate.
+     - high
+     - Global route is compared with the routed SPEF before any repair
+       (5_route), with the kit's and the fitted wire values.
+     - ``make wire-rc-compare`` on release 1.0's netlist (run 017)
+   * - F3
+     - No global-route hold margin covers the spread of single endpoints
+       within the hold-buffer and setup budgets.
+     - high
+     - Global route repairs to 11 ps, the post-route stage's 7 ps plus the
+       measured mean loss and 3 ps, and the post-route stage takes the last
+       picoseconds.
+     - The mean loss from run 017 (within 0.4 ps at the worst 20 hold
+       endpoints); the stage's time and memory are not yet measured
+   * - F4
+     - Fitting the clock wire model would move the mean clock arrival from
+       which the chip's port timing counts.
+     - medium
+     - The fit applies from global route on, and the tree stage keeps the
+       kit's clock model. The mean arrivals of both clocks must stay within
+       2 ps of 1.1's or be given to the chip as a change.
+     - The tree stage's leaf arrivals in run 018 (within 0.6 ps of 1.0's);
+       the final database's arrivals are not yet measured
+   * - F5
+     - Spare flops placed before stitching are stitched into a chain, a
+       tied-off one stops stitching, a scan flop off a chain fails the scan
+       check, and a dont_touch flop stops the tree builder.
+     - medium
+     - Spare flops go in after stitching as plain DFFHQNx1 named
+       ``spare_*``, clocked from clk_core without dont_touch. Only spare
+       gates and tie cells are dont_touch.
+     - The tree, the scan chain and spare checks and the early sign-off with
+       the spares in (run 018); the shift simulation with them is not yet run

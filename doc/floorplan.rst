@@ -400,6 +400,41 @@ tree's mean arrival, and setup and hold are repaired at both corners with
 hold margin is 5 ps. scripts/clock_report.tcl gives the insertion delay and
 skew of every flop group and macro.
 
+Routing and timing repair
+-------------------------
+
+Global route uses M2 to M7 for signals and M5 to M7 for clocks, and from
+this stage on the signal wires take the per-layer values that
+scripts/fit_wire_rc.py fitted to the extraction of 1.0's routed database
+(flow/wire_rc.tcl). The tree stage keeps the kit's values, to which its
+balancing is tuned. On 1.0's netlist the fit lowers M2's capacitance by 24%
+and its resistance by 45%, but at the worst endpoints it reads setup about
+11 ps better than routed at SS, where the kit's values were within 5 ps on
+average, so its use is still to be judged on a 1.2 layout.
+
+Repair at global route runs at SS, TT and FF, first with the functional SDC
+and ``scan_en`` free, then with the shift SDC, whose cross-clock hold paths
+the functional SDC sets false. Between modes the timer's constraints are
+cleared, because read_sdc adds to the constraints already read. Hold is
+repaired to 11 ps. That is the post-route stage's 7 ps, plus the mean loss
+from global route to the routed wires at the worst endpoints (under 1 ps
+in run 017), plus 3 ps. Single endpoints lose up to 16 ps, and no margin at
+global route can pay for that within the hold-buffer and setup budgets, so
+the post-route stage takes the rest.
+
+The post-route stage times both modes at every corner on the extracted
+wires of the routed database. If nothing is under 0 ps of setup or 7 ps of
+hold, the database goes on unchanged. Otherwise fill is removed, setup and
+hold are repaired with every unchanged cell locked, each endpoint that
+repair_timing leaves under 9 ps gets delay cells right at its pin, the nets
+of new, resized and moved cells are routed again, fill goes back, and the
+database is extracted and timed again. The stage fails on negative slack, a
+marker or an open net. A hold figure between 0 and 7 ps gives a warning
+with the endpoints, and the database goes on to sign-off, whose goal then
+judges it. A routing round that stops on DRT-1231 logs the pin's row
+neighbours and runs again with that pin's net routed afresh, up to three
+rounds.
+
 Power grid
 ----------
 

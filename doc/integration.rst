@@ -595,6 +595,13 @@ Clock insertion, skew and slew are as in 1.0 within 0.4 ps.
 Open items
 ----------
 
+Release 1.2, a new layout at 1.1's outline, pins and macro placement with
+spare cells and the hold margin made by the flow, is being built and is
+not released. Its LEF and pin list must equal 1.1's (runs/015-handoff/) but
+for their source lines, and a chip floorplanned on 1.1 takes it unchanged.
+It will bring a new GDS, netlists, SPEF, Liberty and SDC, and a spare-cell
+list. Until it has passed its release bars, 1.1 is the release to integrate.
+
 Release 1.1 has nothing open in sign-off: its release run 016, one
 ``make signoff`` from a clean checkout of 5841ed1, passed every check of
 the sign-off command on both databases and every project check, and the

@@ -113,20 +113,26 @@ Known weaknesses, none of them a miss:
   each of them, and each is a sign-off fault. The Gorham-QE verification
   plan, section Surviving mutants, gives the checks.
 
-These fixes change the 1.0 database, so they wait for a re-implementation
-release:
+Release 1.2 is under way and not released. It is a new layout at 1.1's
+outline, pins and macro placement, in which the flow makes the hold margin
+itself, with spare cells for later metal-only fixes. The flow at this commit
+builds it: a spares stage after scan stitching (flow/spares.tcl), hold and
+setup repair at global route in both modes at SS, TT and FF, signal wire
+values fitted to this block's extraction (flow/wire_rc.tcl), and one
+post-route repair stage on the extracted wires (flow/post_route.sh), which
+replaces flow/eco.tcl, eco_route.tcl and eco_swap.tcl. The step that reads
+the SDC on the wires is one procedure in flow/setup.tcl. Run 017 rebuilt
+1.0's routed database for the fit and found global route's hold at the
+worst endpoints within 0.4 ps of the routed figures on average, with a
+spread of up to 15.7 ps at one endpoint, and the fit reading setup 11 ps too
+well at SS. Run 018, the first 1.2 build, reached the hold repair of global
+route and stopped at the shift SDC on a fault now fixed. No 1.2 database has
+been routed, so none of the figures above is 1.2's.
 
-* Hold repair at global route counts on delay that the routed wires do not
-  give (runs/014-hold-eco.rst). It needs a larger margin there, or a repair
-  on extracted wires after detailed routing.
-* flow/eco.tcl enters its routing round only below 0 ps of hold, although
-  the stage sets a 5 ps margin, and if that round fails it falls back on
-  threshold swaps alone and leaves the misses as routed.
-* The step that reads the SDC again once the wires exist is written out in
-  five stages (cts, global_route, eco, eco_route, final) and belongs in one
-  procedure in flow/setup.tcl, with the SPEF still read after the SDC. Each
-  stage also reads the SDC three times where one read on the wires would
-  do.
+eco/ and signoff/qe_engine_hold.toml stay at this commit, although they no
+longer build a release here (at this commit `make eco` would start from
+1.2's database). They go once 1.2 has passed its release bars, and until
+then 1.1 is rebuilt from its own build commit, as below.
 
 Releases
 --------
@@ -156,13 +162,14 @@ at 3245984 still holds run 012's, so run 013's file is brought in from
     git checkout 070e8e9 -- runs/signoff.csv
     signoff run signoff/qe_engine.toml --release -j 10 --out build/signoff/release
 
-Release 1.1 is rebuilt from the current commit, whose runs/signoff.csv holds
-run 015's figures for both configurations, which run 016 repeated. `make
-signoff` builds 1.0, signs it off, builds the ECO on it and signs that off,
-with every project check on both databases:
+Release 1.1 is rebuilt from its build commit 5841ed1, whose runs/signoff.csv
+holds run 015's figures for both configurations, which run 016 repeated.
+There `make signoff` builds 1.0, signs it off, builds the ECO on it and
+signs that off, with every project check on both databases:
 
     git clone . ../gorham-qe-1.1
     cd ../gorham-qe-1.1
+    git checkout 5841ed1
     make signoff THREADS=12 SIGNOFF_JOBS=8
     signoff run signoff/qe_engine.toml --release -j 7 --out build/signoff/release-qe_engine
     signoff run signoff/qe_engine_hold.toml --release -j 7 --out build/signoff/release-qe_engine_hold
@@ -203,7 +210,8 @@ and M9 straps as supply pins (`qe_engine.lef`), Liberty at slow, typical and
 fast in the functional mode (`qe_engine_{slow,typical,fast}.lib`), each
 mode's SDC as signed off (`qe_engine_{func,shift}.sdc`), the pin list
 (`build/handoff/pin_list.txt`) and the clock report at SS and FF
-(`build/handoff/clock_report_{SS,FF}.txt`). `make check-views` checks the LEF
+(`build/handoff/clock_report_{SS,FF}.txt`), and from 1.2 on the spare-cell
+list (`build/handoff/spare_cells.txt`). `make check-views` checks the LEF
 and the Liberty port timing against the budgets. doc/integration.rst tells
 the chip team how to use them.
 
@@ -213,10 +221,15 @@ clock reports in `build/eco/handoff/`). `make eco-cells` lists the flop and
 macro pins that each of the ECO's cells feeds, and `make eco-picture` draws
 its layout with the new cells in black.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the
-sign-off command and the project's own checks on release 1.0's database,
-then builds the ECO and runs the command with signoff/qe_engine_hold.toml
-and the same checks on its database. It runs outside CI. At 12 threads run
+`make signoff` rebuilds everything from a clean checkout to GDS and runs
+the sign-off command (signoff/qe_engine.toml, with the 6 ps hold goal and a
+frozen check of ports, pins, pin order and outline against 1.1's) and the
+project's own checks on the flow's final database. It runs outside CI, and
+up to release 1.1 it built the ECO as well. The checks now include
+the spare cells (`make check-spares`) and the comparison of the LEF and pin
+list with 1.1's in runs/015-handoff/ (`make check-handoff`). `make
+wire-rc-fit` and `make wire-rc-compare` fit the wire values and compare
+estimates with routed timing on a build's 5_1_grt and 5_route databases. At 12 threads run
 013 took 3 hours 58 minutes from an empty build folder. Run 015, on a
 faster machine, took 93 minutes to the final database (global placement 11
 minutes, global route with its repair 28, detailed route 34 at a 32 GB
