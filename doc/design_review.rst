@@ -160,8 +160,9 @@ testbench (doc/verification.rst) unless another check is named.
      - The post-route stage fails only on negative slack, a marker or an
        open net. Hold between 0 and its margin leaves the database, with a
        warning that names the endpoints, to the sign-off goal.
-     - ``make post-route-margin`` (the stage's timing session with a 40 ps
-       margin, run 018); the whole stage has not run yet
+     - ``make post-route-margin`` (the stage's timing session on 1.0's final
+       database with a 40 ps margin kept it with six warnings, run 018);
+       the whole stage has not run yet
    * - F2
      - Comparing global route with the final database measures the repair
        made after routing, not the wire estimate.

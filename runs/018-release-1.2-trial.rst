@@ -70,3 +70,22 @@ Open after this run
   minutes of 1.0's stage. The next build runs it at 12 threads.
 * The post-route stage (flow/post_route.sh) has run only its timing
   session, in the margin test below, and not its repair or routing round.
+
+The post-route stage's margin test
+----------------------------------
+
+``make post-route-margin POST_MARGIN_DB=<run 017's 6_final.odb>`` ran the
+stage's timing session on 1.0's final database with a 40 ps hold margin.
+It extracted, timed both modes at every corner (func: setup +8.67 ps at SS,
+hold +4.87, +4.93 and +1.29 ps at SS, TT and FF; shift: hold +24.49,
++14.80 and +2.34 ps), gave six FLW-0192 warnings naming endpoints, and kept
+its database as 5_post.odb, as finding F1 asks. A first try on 1.0's
+5_route.odb stopped on the shift SDC, before the fix of 2827b3a, and would
+have failed anyway on that database's -8.22 ps of setup at SS, which 1.0's
+threshold swaps mend later.
+
+The warning lists endpoints by path group and not by slack, so the worst
+endpoint is not the first named (func, SS: register port SI pins at +26.86
+ps come first, while the worst is +4.87 ps). The timing session reads each
+missed mode again for its list, which took about 25 minutes for six misses
+at 12 threads. Both want mending before the stage is relied on.
