@@ -177,8 +177,9 @@ testbench (doc/verification.rst) unless another check is named.
      - Global route repairs to 11 ps, the post-route stage's 7 ps plus the
        measured mean loss and 3 ps, and the post-route stage takes the last
        picoseconds.
-     - The mean loss from run 017 (within 0.4 ps at the worst 20 hold
-       endpoints); the stage's time and memory are not yet measured
+     - The losses of run 017 (6 to 10 ps on average at the worst 20
+       routed hold endpoints); the margin is not yet set from them, and
+       the stage's time and memory are not yet measured
    * - F4
      - Fitting the clock wire model would move the mean clock arrival from
        which the chip's port timing counts.

@@ -408,19 +408,19 @@ this stage on the signal wires take the per-layer values that
 scripts/fit_wire_rc.py fitted to the extraction of 1.0's routed database
 (flow/wire_rc.tcl). The tree stage keeps the kit's values, to which its
 balancing is tuned. On 1.0's netlist the fit lowers M2's capacitance by 24%
-and its resistance by 45%, but at the worst endpoints it reads setup about
-11 ps better than routed at SS, where the kit's values were within 5 ps on
-average, so its use is still to be judged on a 1.2 layout.
+and its resistance by 45%. At the endpoints that are worst once routed it
+takes 1.5 to 2 ps off the mean hold loss, but reads setup 13 to 21 ps better
+than routed, so its use is still to be judged on a 1.2 layout.
 
 Repair at global route runs at SS, TT and FF, first with the functional SDC
 and ``scan_en`` free, then with the shift SDC, whose cross-clock hold paths
 the functional SDC sets false. Between modes the timer's constraints are
 cleared, because read_sdc adds to the constraints already read. Hold is
-repaired to 11 ps. That is the post-route stage's 7 ps, plus the mean loss
-from global route to the routed wires at the worst endpoints (under 1 ps
-in run 017), plus 3 ps. Single endpoints lose up to 16 ps, and no margin at
-global route can pay for that within the hold-buffer and setup budgets, so
-the post-route stage takes the rest.
+repaired to 11 ps, the post-route stage's 7 ps plus 4 ps. Run 017 measured
+a mean loss of 6 to 10 ps from global route to the routed wires at the
+endpoints that are worst once routed, and up to 27.6 ps at one, so the
+post-route stage takes a good share of the repair until the margin is
+set again from a 1.2 layout.
 
 The post-route stage times both modes at every corner on the extracted
 wires of the routed database. If nothing is under 0 ps of setup or 7 ps of

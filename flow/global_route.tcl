@@ -42,9 +42,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 # timing repair in both modes at every corner
-# Hold is repaired to the 7 ps that the post-route stage keeps, plus the mean
-# loss from these estimates to the extracted wires and 3 ps. Single endpoints
-# lose more, and the post-route stage takes them (Gorham-QE floorplan and
+# Hold is repaired to the 7 ps that the post-route stage keeps plus 4 ps.
+# Endpoints lose more once routed (6 to 10 ps on average at the worst ones in
+# run 017), and the post-route stage takes them (Gorham-QE floorplan and
 # power grid, section Routing and timing repair).
 set hold_margin 11
 estimate_parasitics -global_routing

@@ -74,15 +74,41 @@ Over all 480 endpoints the kit values give a mean change of +1.45 ps (sd
 clk_core arrival 7 to 9 ps earlier, while both estimates lie 25 to 33 ps
 above the routed arrival (289.1 ps at SS).
 
-So on the routed database before any repair, global route's hold at the
-worst endpoints is right on average with the kit's values. The mean loss of
-4.4 to 5.6 ps in run 014 came from comparing with the final database, as
-the design review's finding F2 says, and what remains is the spread (one
-endpoint at -15.7 ps at SS). The fit does not narrow that spread, and it
-makes setup read 11 ps better than routed at SS, more than the 8.7 ps of
-setup room that 1.0 has. flow/wire_rc.tcl is committed and global route uses
-it, but this result says that the next layout should be judged with it and
-without it at global route before its values are kept.
+The endpoints that are worst on the estimate sit at global route's 10 ps
+repair wall, so they show little mean change. The endpoints that are worst
+once routed tell the other story (second table of the summary):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst 20 routed, clk_core
+     - (a) kit: mean, min
+     - (b) fit: mean, min
+   * - func SS hold
+     - -7.40, -27.56 ps
+     - -5.90, -18.85 ps
+   * - func TT hold
+     - -7.28, -22.35 ps
+     - -5.63, -14.87 ps
+   * - func FF hold
+     - -10.00, -19.02 ps
+     - -8.16, -14.24 ps
+   * - func SS setup
+     - -7.41, -16.20 ps
+     - -20.97, -33.67 ps
+
+These reproduce run 014's losses (-27.6 ps at SS, -19.0 at FF) on the
+routed database before any post-route change, so that loss is not an effect
+of comparing with the final database. The fit takes about 1.5 to 2 ps off
+the mean hold loss at those endpoints and narrows its worst case, but makes
+setup read 13 to 21 ps better than routed at SS and FF, more than the 8.7
+ps of setup room that 1.0 has. A session with only M2 to M4 fitted gave
+much the same setup error, so the lower M2 values, which correct the short
+nets' stub bias, make longer data paths read too fast. flow/wire_rc.tcl is
+committed and global route uses it, but with these figures the next layout
+must be judged at global route with it and without it before its values
+are kept, and the global-route hold margin of 11 ps does not cover a mean
+loss of 6 to 10 ps at the worst routed endpoints.
 
 Hold cells by class
 -------------------

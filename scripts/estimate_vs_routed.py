@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slack change from global-route estimates to extraction at the estimates' worst endpoints."""
+"""Slack change from global-route estimates to extraction at the worst endpoints of each clock."""
 import argparse
 import os
 import re
@@ -11,11 +11,12 @@ CLOCKS = ["clk_core", "clk_cfg"]
 MODES = ["func", "shift"]
 CORNERS = ["slow", "typical", "fast"]
 CHECKS = ["hold", "setup"]
+ESTIMATES = {"kit": "(a) kit wire values", "fit": "(b) fitted wire values"}
 COUNT = 20
 
-GROUP = re.compile(r"^(min_delay/hold|max_delay/setup) group (\S+)")
-FRAME = re.compile(r"^$|^Required\s+Actual$|^Endpoint\s+Delay\s+Delay\s+Slack$|^-+$|^\[WARNING STA-1010\] No common period")
-LINE = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)")
+GROUP = re.compile(r"^(min_delay/hold|max_delay/setup) group (.+)$")
+FRAME = re.compile(r"^$|^Required\s+Actual$|^Endpoint\s+Delay\s+Delay\s+Slack$|^-+$|^\[WARNING STA-1010\] ")
+LINE = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
 
 failures = []
 
@@ -26,28 +27,25 @@ def fail(text):
 
 
 def read_report(path):
-    """[(clock, endpoint, slack)] in the report's order."""
+    """{clock: [(endpoint, slack)]} in the report's order, worst first."""
+    groups = {}
     if not os.path.isfile(path):
         fail(f"{path} does not exist")
-        return []
-    endpoints = []
+        return groups
     clock = None
     with open(path) as report:
         for number, line in enumerate(report, 1):
             line = line.strip()
             group = GROUP.match(line)
+            match = LINE.match(line)
             if group:
                 clock = group.group(2)
-                continue
-            match = LINE.match(line)
-            if match:
-                if clock is None:
-                    fail(f"{path} line {number}: endpoint before any path group")
-                    continue
-                endpoints.append((clock, match.group(1), float(match.group(5))))
+                groups.setdefault(clock, [])
+            elif match and clock is not None:
+                groups[clock].append((match.group(1), float(match.group(5))))
             elif not FRAME.match(line):
                 fail(f"{path} line {number}: unread line '{line}'")
-    return endpoints
+    return groups
 
 
 def read_arrivals(path):
@@ -65,80 +63,94 @@ def read_arrivals(path):
     return arrivals
 
 
+def changes(selected, estimated, routed, where):
+    """Routed minus estimated slack at the selected endpoints."""
+    values = []
+    for name in selected:
+        if name not in estimated or name not in routed:
+            side = "estimated" if name not in estimated else "routed"
+            fail(f"{where}: {name} is not in the {side} report")
+            continue
+        values.append(routed[name] - estimated[name])
+    return np.array(values)
+
+
+def statistics(values):
+    if len(values) == 0:
+        return f"{'':>7} {'':>6} {'':>7} {'':>7}"
+    return f"{values.mean():>+7.2f} {values.std():>6.2f} {values.min():>+7.2f} {values.max():>+7.2f}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="folder of scripts/estimate_vs_routed.tcl reports")
-    parser.add_argument("--list", help="write the estimates' worst endpoints to this file and stop")
     parser.add_argument("--summary", help="summary file to write")
     args = parser.parse_args()
-    labels = {"kit": "(a) kit wire values", "fit": "(b) fitted wire values"}
 
-    worst = {}
-    for label in labels:
+    reports = {}
+    for label in list(ESTIMATES) + ["routed"]:
         for mode in MODES:
             for corner in CORNERS:
                 for check in CHECKS:
-                    endpoints = read_report(os.path.join(args.folder, f"{label}_{mode}_{corner}_{check}.txt"))
+                    groups = read_report(os.path.join(args.folder, f"{label}_{mode}_{corner}_{check}.txt"))
                     for clock in CLOCKS:
-                        chosen = [(name, slack) for group, name, slack in endpoints if group == clock][:COUNT]
-                        if len(chosen) < COUNT:
-                            fail(f"{label} {mode} {corner} {check}: {len(chosen)} endpoints of {clock}, not {COUNT}")
-                        worst[(label, mode, corner, check, clock)] = chosen
+                        endpoints = groups.get(clock, [])
+                        if len(endpoints) < COUNT:
+                            fail(f"{label} {mode} {corner} {check}: {len(endpoints)} endpoints of {clock}, "
+                                 f"not {COUNT} or more")
+                        reports[(label, mode, corner, check, clock)] = endpoints
 
-    if args.list:
-        names = sorted({name for chosen in worst.values() for name, _ in chosen})
-        with open(args.list, "w") as stream:
-            stream.write("\n".join(names) + "\n")
-        print(f"{len(names)} endpoints listed in {args.list}")
-        return 1 if failures else 0
+    lines = []
+    groups_compared = 0
+    header = (f"{'mode':<6} {'corner':<8} {'check':<6} {'clock':<9} {'mean':>7} {'sd':>6} {'min':>7} {'max':>7} "
+              f"{'worst est.':>11} {'worst routed':>13}")
 
-    routed = {}
+    # worst endpoints of each estimate
+    for label, title in ESTIMATES.items():
+        lines += [f"Slack change, routed minus estimated, at the worst {COUNT} endpoints of each clock on "
+                  f"{title} (ps)", "", header]
+        every = []
+        for mode in MODES:
+            for corner in CORNERS:
+                for check in CHECKS:
+                    for clock in CLOCKS:
+                        estimate = reports[(label, mode, corner, check, clock)]
+                        routed = dict(reports[("routed", mode, corner, check, clock)])
+                        selected = [name for name, _ in estimate[:COUNT]]
+                        values = changes(selected, dict(estimate), routed, f"{label} {mode} {corner} {check}")
+                        if len(values) == 0:
+                            continue
+                        groups_compared += 1
+                        every += list(values)
+                        worst_routed = min(routed[name] for name in selected if name in routed)
+                        lines.append(f"{mode:<6} {corner:<8} {check:<6} {clock:<9} {statistics(values)} "
+                                     f"{estimate[0][1]:>11.2f} {worst_routed:>13.2f}")
+        lines += ["", f"All groups: {statistics(np.array(every))} (mean, sd, min, max) over {len(every)} endpoints",
+                  ""]
+
+    # worst routed endpoints, as run 014 chose them
+    lines += [f"Slack change, routed minus estimated, at the worst {COUNT} routed endpoints of each clock (ps)", "",
+              f"{'':<32} {'(a) kit wire values':^30} {'(b) fitted wire values':^30}",
+              f"{'mode':<6} {'corner':<8} {'check':<6} {'clock':<9} {'mean':>7} {'sd':>6} {'min':>7} {'max':>7} "
+              f"{'mean':>7} {'sd':>6} {'min':>7} {'max':>7} {'worst routed':>13}"]
+    every = {label: [] for label in ESTIMATES}
     for mode in MODES:
         for corner in CORNERS:
             for check in CHECKS:
-                for clock, name, slack in read_report(
-                        os.path.join(args.folder, f"routed_{mode}_{corner}_{check}_listed.txt")):
-                    routed[(mode, corner, check, name)] = (clock, slack)
-
-    lines = []
-    rows = 0
-    for label, title in labels.items():
-        lines += [f"Slack change, routed minus estimated, at the worst {COUNT} endpoints of {title} (ps)", "",
-                  f"{'mode':<6} {'corner':<8} {'check':<6} {'clock':<9} {'mean':>7} {'sd':>6} {'min':>7} {'max':>7} "
-                  f"{'worst estimated':>16} {'worst routed':>13}"]
-        changes_all = []
-        for mode in MODES:
-            for corner in CORNERS:
-                for check in CHECKS:
-                    for clock in CLOCKS:
-                        changes = []
-                        routed_slacks = []
-                        for name, slack in worst[(label, mode, corner, check, clock)]:
-                            key = (mode, corner, check, name)
-                            if key not in routed:
-                                fail(f"{label} {mode} {corner} {check}: {name} is not in the routed report")
-                                continue
-                            routed_clock, routed_slack = routed[key]
-                            if routed_clock != clock:
-                                fail(f"{label} {mode} {corner} {check}: {name} is timed on {routed_clock} once routed, "
-                                     f"on {clock} on estimates")
-                                continue
-                            changes.append(routed_slack - slack)
-                            routed_slacks.append(routed_slack)
-                        if not changes:
-                            continue
-                        estimated_slacks = [slack for _, slack in worst[(label, mode, corner, check, clock)]]
-                        changes = np.array(changes)
-                        changes_all += list(changes)
-                        rows += 1
-                        lines.append(f"{mode:<6} {corner:<8} {check:<6} {clock:<9} {changes.mean():>+7.2f} "
-                                     f"{changes.std():>6.2f} {changes.min():>+7.2f} {changes.max():>+7.2f} "
-                                     f"{min(estimated_slacks):>16.2f} {min(routed_slacks):>13.2f}")
-        if changes_all:
-            changes_all = np.array(changes_all)
-            lines += ["", f"All groups: mean {changes_all.mean():+.2f} ps, sd {changes_all.std():.2f} ps, "
-                      f"min {changes_all.min():+.2f} ps, max {changes_all.max():+.2f} ps over {len(changes_all)} endpoints"]
-        lines.append("")
+                for clock in CLOCKS:
+                    routed = reports[("routed", mode, corner, check, clock)]
+                    selected = [name for name, _ in routed[:COUNT]]
+                    row = f"{mode:<6} {corner:<8} {check:<6} {clock:<9}"
+                    for label in ESTIMATES:
+                        values = changes(selected, dict(reports[(label, mode, corner, check, clock)]), dict(routed),
+                                         f"routed worst, {label} {mode} {corner} {check}")
+                        every[label] += list(values)
+                        row += f" {statistics(values)}"
+                    if routed:
+                        groups_compared += 1
+                        lines.append(f"{row} {routed[0][1]:>13.2f}")
+    lines += [""] + [f"All groups, {ESTIMATES[label]}: {statistics(np.array(values))} over {len(values)} endpoints"
+                     for label, values in every.items()] + [""]
 
     # mean clock arrivals
     lines += ["Mean clock arrival at the registers (ps)", "",
@@ -162,11 +174,11 @@ def main():
     if args.summary:
         with open(args.summary, "w") as stream:
             stream.write(text)
-    expected = len(labels) * len(MODES) * len(CORNERS) * len(CHECKS) * len(CLOCKS)
+    expected = (len(ESTIMATES) + 1) * len(MODES) * len(CORNERS) * len(CHECKS) * len(CLOCKS)
     if failures:
-        print(f"FAIL estimate_vs_routed {len(failures)} faults, {rows} of {expected} groups compared")
+        print(f"FAIL estimate_vs_routed {len(failures)} faults, {groups_compared} of {expected} groups compared")
         return 1
-    print(f"PASS estimate_vs_routed {rows} of {expected} groups of {COUNT} endpoints compared")
+    print(f"PASS estimate_vs_routed {groups_compared} of {expected} groups of {COUNT} endpoints compared")
     return 0
 
 

@@ -1,4 +1,4 @@
-# Worst endpoints of one mode on global-route estimates, or listed endpoints on extracted wires
+# Slack of every endpoint of one mode, on global-route estimates or on extracted wires
 
 source [file join [file dirname [info script]] .. eco setup.tcl]
 
@@ -48,43 +48,12 @@ foreach clock {clk_core clk_cfg} {
 }
 close $stream
 
-# worst 20 endpoints of each clock
+# every endpoint of each clock, worst first
 foreach corner $eco_corners {
   foreach {check delay} {hold min setup max} {
-    report_checks -path_delay $delay -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+    report_checks -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
       -format end > $folder/${label}_${mode}_${corner}_${check}.txt
   }
 }
 
-# listed endpoints, one pin a line
-set failed 0
-if { [info exists ::env(COMPARE_LIST)] } {
-  set file [open $::env(COMPARE_LIST)]
-  set names [lsort -unique [split [string trim [read $file]] "\n"]]
-  close $file
-  foreach corner $eco_corners {
-    foreach {check delay} {hold min setup max} {
-      set stream [open $folder/${label}_${mode}_${corner}_${check}_listed.txt w]
-      foreach name $names {
-        set pin [get_pins -quiet $name]
-        if { $pin == "" } {
-          set pin [get_ports -quiet $name]
-        }
-        if { $pin == "" } {
-          puts "FAIL estimate_vs_routed no pin or port $name"
-          set failed 1
-          continue
-        }
-        sta::redirect_string_begin
-        report_checks -path_delay $delay -corner $corner -to $pin -format end
-        puts -nonewline $stream [sta::redirect_string_end]
-      }
-      close $stream
-    }
-  }
-}
-
 puts "estimate_vs_routed: $label, $mode, reports in $folder"
-if { $failed } {
-  exit 1
-}

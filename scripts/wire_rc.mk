@@ -29,8 +29,8 @@ wire-rc-fit: $(WIRE_RC)/estimated.csv $(WIRE_RC)/routed.csv
 	  --kit $(WIRE_RC_KIT) --tcl flow/wire_rc.tcl --report $(WIRE_RC)/fit_report.txt
 
 # global route with the kit's and the fitted layer values against the routed SPEF
-# The routed session reports the endpoints that both estimates found worst,
-# so it runs after them. Sessions run one at a time.
+# Each session reports every endpoint, so that the summary can take the worst
+# of either side. Sessions run one at a time.
 wire-rc-compare: $(BUILD)/5_1_grt.odb $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/wire_rc.tcl
 	@mkdir -p $(WIRE_RC_COMPARE)
 	for mode in func shift; do \
@@ -39,11 +39,8 @@ wire-rc-compare: $(BUILD)/5_1_grt.odb $(BUILD)/5_route.odb $(BUILD)/5_route.spef
 	  COMPARE_DB=$(BUILD)/5_1_grt.odb COMPARE_MODE=$$mode COMPARE_LABEL=fit COMPARE_OUT=$(WIRE_RC_COMPARE) \
 	    COMPARE_WIRE_RC=flow/wire_rc.tcl \
 	    $(WIRE_RC_OPENROAD) scripts/estimate_vs_routed.tcl > $(WIRE_RC_COMPARE)/fit_$$mode.log 2>&1 || exit 1; \
-	done
-	python3 scripts/estimate_vs_routed.py $(WIRE_RC_COMPARE) --list $(WIRE_RC_COMPARE)/endpoints.txt
-	for mode in func shift; do \
 	  COMPARE_DB=$(BUILD)/5_route.odb COMPARE_SPEF=$(BUILD)/5_route.spef COMPARE_MODE=$$mode COMPARE_LABEL=routed \
-	    COMPARE_OUT=$(WIRE_RC_COMPARE) COMPARE_LIST=$(WIRE_RC_COMPARE)/endpoints.txt \
+	    COMPARE_OUT=$(WIRE_RC_COMPARE) \
 	    $(WIRE_RC_OPENROAD) scripts/estimate_vs_routed.tcl > $(WIRE_RC_COMPARE)/routed_$$mode.log 2>&1 || exit 1; \
 	done
 	python3 scripts/estimate_vs_routed.py $(WIRE_RC_COMPARE) --summary $(WIRE_RC_COMPARE)/summary.txt

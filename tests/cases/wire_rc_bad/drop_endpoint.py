@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of the comparison's reports without the worst estimated FF hold endpoint of clk_core in the routed report."""
+"""A copy of the comparison's reports, its routed FF hold report without the estimate's worst clk_core endpoint."""
 import os
 import re
 import shutil
@@ -22,9 +22,9 @@ with open(os.path.join(folder, "kit_func_fast_hold.txt")) as report:
 if worst is None:
     sys.exit("no clk_core endpoint in kit_func_fast_hold.txt")
 
-listed = os.path.join(folder, "routed_func_fast_hold_listed.txt")
-with open(listed) as report:
+routed = os.path.join(folder, "routed_func_fast_hold.txt")
+with open(routed) as report:
     lines = [line for line in report if line.split()[:1] != [worst]]
-with open(listed, "w") as report:
+with open(routed, "w") as report:
     report.writelines(lines)
-print(f"{worst} left out of {listed}")
+print(f"{worst} left out of {routed}")

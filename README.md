@@ -122,10 +122,10 @@ values fitted to this block's extraction (flow/wire_rc.tcl), and one
 post-route repair stage on the extracted wires (flow/post_route.sh), which
 replaces flow/eco.tcl, eco_route.tcl and eco_swap.tcl. The step that reads
 the SDC on the wires is one procedure in flow/setup.tcl. Run 017 rebuilt
-1.0's routed database for the fit and found global route's hold at the
-worst endpoints within 0.4 ps of the routed figures on average, with a
-spread of up to 15.7 ps at one endpoint, and the fit reading setup 11 ps too
-well at SS. Run 018, the first 1.2 build, reached the hold repair of global
+1.0's routed database for the fit. At the 20 endpoints of each corner that
+are worst once routed, hold lost 7 to 10 ps on average from global route
+(up to 27.6 ps) with the kit's wire values and 6 to 8 ps with the fit, and
+the fit read setup 13 to 21 ps too well. Run 018, the first 1.2 build, reached the hold repair of global
 route and stopped at the shift SDC on a fault now fixed. No 1.2 database has
 been routed, so none of the figures above is 1.2's.
 
