@@ -42,19 +42,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 # timing repair in both modes at every corner
-# Hold is repaired to the 7 ps that the post-route stage keeps plus 4 ps.
-# Endpoints lose more once routed (6 to 10 ps on average at the worst ones in
-# run 017), and the post-route stage takes them (Gorham-QE floorplan and
-# power grid, section Routing and timing repair).
+# Hold is repaired to 11 ps: the mean loss to routing at the 20 endpoints
+# worst once routed, 5.9 to 8.2 ps on the fitted wire values in run 017,
+# plus 3 ps. Single endpoints lost up to 18.9 ps there, and the post-route
+# stage takes them up to its 7 ps (Gorham-QE floorplan and power grid,
+# section Routing and timing repair).
+# On the fitted wire values, setup at SS read 21 ps better than routed on
+# average at the 20 endpoints worst once routed (run 017), so setup is
+# repaired to 20 ps, and hold buffers keep that much setup where they can.
 set hold_margin 11
+set setup_margin 20
 estimate_parasitics -global_routing
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 constraints_on_wires constraints/shift.sdc global_routing
 report_corners "Before shift repair" shift
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # port hold

@@ -26,20 +26,19 @@ set hold_margin [expr { [info exists ::env(POST_HOLD_MARGIN)] ? $::env(POST_HOLD
 set misses [time_routed "After repair" $build/5_post.spef $hold_margin]
 set negative 0
 foreach miss $misses {
-  lassign $miss mode corner check slack
+  lassign $miss mode corner check slack endpoints
+  set named {}
+  foreach endpoint $endpoints {
+    lappend named [format "%s %.2f" {*}$endpoint]
+  }
   if { $slack < 0 } {
-    utl::warn FLW 191 [format "%s %s: %s slack %.2f ps is negative." $mode $corner $check $slack]
+    utl::warn FLW 191 [format "%s %s: %s slack %.2f ps is negative at %s." $mode $corner $check $slack \
+      [join $named {, }]]
     incr negative
     continue
   }
-  constraints_on_wires constraints/$mode.sdc $build/5_post.spef
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
-    -group_path_count 50 -endpoint_path_count 1] {
-    lappend endpoints [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
   utl::warn FLW 192 [format "%s %s: hold %.2f ps is under the margin of %.1f ps at %s." $mode $corner $slack \
-    $hold_margin [join $endpoints {, }]]
+    $hold_margin [join $named {, }]]
 }
 if { $negative != 0 } {
   utl::error FLW 193 "$negative corner and mode figures have negative slack."

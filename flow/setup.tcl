@@ -125,10 +125,21 @@ proc report_corners { stage mode } {
   }
 }
 
+# endpoints of one corner under a slack, worst first, as name and slack
+proc endpoints_under { delay corner limit } {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $limit \
+    -group_path_count 50 -endpoint_path_count 1] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return [lsort -real -index 1 $endpoints]
+}
+
 # routed timing of both modes at every corner
 # Each mode is read on the given SPEF, its slack reported, and its worst
 # endpoints written under the stage's name. The result lists the figures that
-# are under 0 for setup or under hold_margin for hold.
+# are under 0 for setup or under hold_margin for hold, each as mode, corner,
+# check, slack and the endpoints under that bound while the mode is loaded.
 proc time_routed { stage spef hold_margin } {
   set misses {}
   foreach mode {func shift} {
@@ -145,10 +156,10 @@ proc time_routed { stage spef hold_margin } {
       set setup [worst_slack -max -corner $corner]
       set hold [worst_slack -min -corner $corner]
       if { $setup < 0 } {
-        lappend misses [list $mode $corner setup $setup]
+        lappend misses [list $mode $corner setup $setup [endpoints_under max $corner 0]]
       }
       if { $hold < $hold_margin } {
-        lappend misses [list $mode $corner hold $hold]
+        lappend misses [list $mode $corner hold $hold [endpoints_under min $corner $hold_margin]]
       }
     }
   }
