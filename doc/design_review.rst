@@ -162,7 +162,8 @@ testbench (doc/verification.rst) unless another check is named.
        warning that names the endpoints, to the sign-off goal.
      - ``make post-route-margin`` (the stage's timing session on 1.0's final
        database with a 40 ps margin kept it with six warnings, run 018);
-       the whole stage has not run yet
+       the repair session and two routing rounds on 1.2's layout (run
+       019), which have not yet reached the timing session
    * - F2
      - Comparing global route with the final database measures the repair
        made after routing, not the wire estimate.
@@ -174,12 +175,15 @@ testbench (doc/verification.rst) unless another check is named.
      - No global-route hold margin covers the spread of single endpoints
        within the hold-buffer and setup budgets.
      - high
-     - Global route repairs to 11 ps, the post-route stage's 7 ps plus the
-       measured mean loss and 3 ps, and the post-route stage takes the last
-       picoseconds.
-     - The losses of run 017 (6 to 10 ps on average at the worst 20
-       routed hold endpoints); the margin is not yet set from them, and
-       the stage's time and memory are not yet measured
+     - Global route repairs hold to 11 ps, the measured mean loss on the
+       fitted wires (5.6 to 8.2 ps) plus 3 ps, and setup to 20 ps, and the
+       post-route stage takes the last picoseconds.
+     - The losses of run 017; on 1.2's layout (run 019) hold at FF went
+       from +8.04 ps at global route to +1.92 ps routed, and setup at SS
+       from +20.17 to -14.05 ps; the post-route stage's repair added 134
+       cells and made 6 swaps, whose routed result is not yet timed; its
+       repair session took 28 minutes and each routing round 15 to 25,
+       against the 40 minutes the stage was given
    * - F4
      - Fitting the clock wire model would move the mean clock arrival from
        which the chip's port timing counts.

@@ -416,11 +416,13 @@ Repair at global route runs at SS, TT and FF, first with the functional SDC
 and ``scan_en`` free, then with the shift SDC, whose cross-clock hold paths
 the functional SDC sets false. Between modes the timer's constraints are
 cleared, because read_sdc adds to the constraints already read. Hold is
-repaired to 11 ps, the post-route stage's 7 ps plus 4 ps. Run 017 measured
-a mean loss of 6 to 10 ps from global route to the routed wires at the
-endpoints that are worst once routed, and up to 27.6 ps at one, so the
-post-route stage takes a good share of the repair until the margin is
-set again from a 1.2 layout.
+repaired to 11 ps: at the 20 endpoints of each corner that are worst once
+routed, run 017 measured a mean loss of 5.6 to 8.2 ps from global route to
+the routed wires on the fitted values, and 3 ps are added. Single
+endpoints lost up to 18.9 ps there, so the post-route stage takes the last
+picoseconds up to its 7 ps. Setup is repaired to 20 ps, because on the
+fitted values setup at SS read 21 ps better than routed on average at
+those endpoints, and hold repair keeps that much setup where it can.
 
 The post-route stage times both modes at every corner on the extracted
 wires of the routed database. If nothing is under 0 ps of setup or 7 ps of

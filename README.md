@@ -125,9 +125,15 @@ the SDC on the wires is one procedure in flow/setup.tcl. Run 017 rebuilt
 1.0's routed database for the fit. At the 20 endpoints of each corner that
 are worst once routed, hold lost 7 to 10 ps on average from global route
 (up to 27.6 ps) with the kit's wire values and 6 to 8 ps with the fit, and
-the fit read setup 13 to 21 ps too well. Run 018, the first 1.2 build, reached the hold repair of global
-route and stopped at the shift SDC on a fault now fixed. No 1.2 database has
-been routed, so none of the figures above is 1.2's.
+the fit read setup 13 to 21 ps too well, so global route now repairs setup
+to 20 ps and hold to 11 ps. Run 018, the first 1.2 build, reached the hold
+repair of global route and stopped at the shift SDC on a fault now fixed.
+Run 019 (runs/019-release-1.2-build.rst) built 1.2 through detailed route
+with no marker, and its post-route stage repaired func setup at SS (-14.05
+ps once routed) and hold at FF (+1.92 ps) with 134 cells and 6 threshold
+swaps. Its first two routing rounds stopped on DRT-1231 at the scan enable
+pins of two flops that the repair did not touch. 1.2 has no final database
+or sign-off yet, so none of the figures above is 1.2's.
 
 eco/ and signoff/qe_engine_hold.toml stay at this commit, although they no
 longer build a release here (at this commit `make eco` would start from
