@@ -162,8 +162,9 @@ testbench (doc/verification.rst) unless another check is named.
        warning that names the endpoints, to the sign-off goal.
      - ``make post-route-margin`` (the stage's timing session on 1.0's final
        database with a 40 ps margin kept it with six warnings, run 018);
-       the repair session and two routing rounds on 1.2's layout (run
-       019), which have not yet reached the timing session
+       on 1.2's layout (run 019) the repair session ran, and all three
+       routing rounds stopped on DRT-1231, so the stage has not yet kept or
+       judged a repaired database
    * - F2
      - Comparing global route with the final database measures the repair
        made after routing, not the wire estimate.
@@ -181,9 +182,9 @@ testbench (doc/verification.rst) unless another check is named.
      - The losses of run 017; on 1.2's layout (run 019) hold at FF went
        from +8.04 ps at global route to +1.92 ps routed, and setup at SS
        from +20.17 to -14.05 ps; the post-route stage's repair added 134
-       cells and made 6 swaps, whose routed result is not yet timed; its
-       repair session took 28 minutes and each routing round 15 to 25,
-       against the 40 minutes the stage was given
+       cells and made 6 swaps, which were never routed; its repair session
+       took 28 minutes and its three routing rounds 15, 25 and 35, all
+       stopped on DRT-1231, against the 40 minutes the stage was given
    * - F4
      - Fitting the clock wire model would move the mean clock arrival from
        which the chip's port timing counts.

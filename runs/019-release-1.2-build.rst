@@ -1,7 +1,8 @@
 Run 019: release 1.2 built by the flow at 12 threads
 ====================================================
 
-``make final THREADS=12`` ran in build/flow from the scripts of 1206dcc.
+``make final THREADS=12`` ran in build/flow from the scripts of 1206dcc,
+and stopped in the post-route stage (below).
 Synthesis to the spares stage came out byte-equal to run 018, and the tree
 stage's database too (``cmp`` on 3_spares.odb and 4_cts.odb), so the tree
 figures are run 018's: leaves 328.9 to 368.7 ps, 1,913 hold buffers,
@@ -95,5 +96,38 @@ neighbours (a NOR2x1, a scan flop and two hold buffers of global route)
 were all unchanged. Neither scan enable net was among the 288 nets whose
 wires the repair removed. Both pins are the SE pin of an SDFHx1, as was
 1.1's (``g_tile[3].u_tile.register_a[15]``), so the fault follows that pin
-of that cell and not the repair. The third and last round routes both nets
-again; its result follows below.
+of that cell and not the repair. The third and last round routed both nets
+again, passed its first pass with no DRT-1231, and stopped in its third
+pass on DRT-1231 at the scan input pin of ``u_ingress.data_q[193]``,
+again an SDFHx1 pin::
+
+   FAIL post_route three routing rounds stopped on DRT-1231
+   make: *** [Makefile:219: build/flow/5_post.odb] Error 1
+
+The rounds took 871, 1,491 and 2,123 s, each at about a 33 GB peak, so the
+stage spent 28 minutes in repair and 75 in routing without a result,
+against the 40 minutes that the stage was given. The repaired database
+(5_post_placed.odb) is kept in the build folder, but there is no routed
+1.2 database after repair, no final database and no sign-off from this
+run.
+
+Open after this run
+-------------------
+
+* DRT-1231 in the post-route routing rounds. Three rounds stopped at three
+  different SDFHx1 pins (SE, SE, SI) on nets that the repair did not touch,
+  next to unchanged cells, and the third came in a later pass of the
+  router, after the pin had first been routed. Routing one net again per
+  round does not converge. The next attempt should route the round from
+  the kept guides with every signal wire destroyed, which the installation's
+  closing notes report as clean in 20 minutes with slack within 7 ps, or
+  compute every pin's access before the round; either is to be judged on
+  5_post_placed.odb first.
+* Setup loses about 34 ps from global route to the routed wires at the
+  worst SS endpoint, on a path with 45 ps of clock skew against it. The
+  post-route repair mended it with 6 swaps on the extracted wires, but
+  that result has not been routed and timed.
+* Hold repair at global route runs on one core (68 minutes for the stage).
+* The final database's mean clock arrivals (F4), clock and slew figures,
+  the shift simulation with spares, hold cells by class and sign-off are
+  not yet measured on 1.2.

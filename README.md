@@ -131,9 +131,9 @@ repair of global route and stopped at the shift SDC on a fault now fixed.
 Run 019 (runs/019-release-1.2-build.rst) built 1.2 through detailed route
 with no marker, and its post-route stage repaired func setup at SS (-14.05
 ps once routed) and hold at FF (+1.92 ps) with 134 cells and 6 threshold
-swaps. Its first two routing rounds stopped on DRT-1231 at the scan enable
-pins of two flops that the repair did not touch. 1.2 has no final database
-or sign-off yet, so none of the figures above is 1.2's.
+swaps, but all three of its routing rounds stopped on DRT-1231 at scan
+pins of flops that the repair did not touch, and the stage failed. 1.2 has
+no final database or sign-off yet, so none of the figures above is 1.2's.
 
 eco/ and signoff/qe_engine_hold.toml stay at this commit, although they no
 longer build a release here (at this commit `make eco` would start from
