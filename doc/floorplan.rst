@@ -412,8 +412,8 @@ and its resistance by 45%. At the endpoints that are worst once routed it
 takes 1.5 to 2 ps off the mean hold loss, but reads setup 13 to 21 ps better
 than routed. On 1.2's layout (run 019) global route began at +10.77 ps of
 setup at SS with the fit, where the kit's values had read -15.78 ps on the
-same tree, and the routed wires took the worst endpoint from global route's
-+20.17 ps to -14.05 ps. Whether the fit is worth keeping is still to be
+same tree, and worst setup at SS went from +20.17 ps at the end of global
+route to -14.05 ps on the routed wires. Whether the fit is worth keeping is still to be
 judged on a 1.2 layout with both values.
 
 Repair at global route runs at SS, TT and FF, first with the functional SDC

@@ -69,8 +69,8 @@ Setup at SS lost 34 ps from global route's +20.17 ps. The worst path is
 the multiplier operand select of tile 7 (``g_tile[7].u_tile.operand_op[0]``
 to ``...g_level[4].g_group[0].z[25]``), 1.1's worst path too. Its launch
 clock arrives at 313.9 ps and its capture clock at 269.0 ps, and a NOR2x1
-on it drives 8 loads with a 109 ps edge. Hold at FF lost 6.1 ps at the
-worst endpoint, close to run 017's mean loss.
+on it drives 8 loads with a 109 ps edge. Worst hold at FF fell by 6.1 ps,
+close to run 017's mean loss.
 
 Post-route stage
 ----------------
@@ -95,9 +95,9 @@ It stopped on DRT-1231 again, at the scan enable pin of
 neighbours (a NOR2x1, a scan flop and two hold buffers of global route)
 were all unchanged. Neither scan enable net was among the 288 nets whose
 wires the repair removed. Both pins are the SE pin of an SDFHx1, as was
-1.1's (``g_tile[3].u_tile.register_a[15]``), so the fault follows that pin
-of that cell and not the repair. The third and last round routed both nets
-again, passed its first pass with no DRT-1231, and stopped in its third
+1.1's (``g_tile[3].u_tile.register_a[15]``), so the fault follows that
+cell's scan pins and not the repair's placement. The third and last round
+routed both nets again, passed its first pass with no DRT-1231, and stopped in its third
 pass on DRT-1231 at the scan input pin of ``u_ingress.data_q[193]``,
 again an SDFHx1 pin::
 
@@ -115,18 +115,20 @@ Open after this run
 -------------------
 
 * DRT-1231 in the post-route routing rounds. Three rounds stopped at three
-  different SDFHx1 pins (SE, SE, SI) on nets that the repair did not touch,
-  next to unchanged cells, and the third came in a later pass of the
-  router, after the pin had first been routed. Routing one net again per
-  round does not converge. The next attempt should route the round from
-  the kept guides with every signal wire destroyed, which the installation's
-  closing notes report as clean in 20 minutes with slack within 7 ps, or
+  different SDFHx1 pins (SE, SE, SI) on nets that the repair did not touch
+  (none is in 5_post_rerouted_nets.txt). The first two stood next to
+  unchanged cells; the third's neighbours were not logged, since the stage
+  ran no fourth round. The third stop came in a later pass of the
+  router. Routing one net again per round does not converge. The next
+  attempt should route the round from the kept guides with every signal
+  wire destroyed, which 'signoff help closing' (section ECOs) reports as
+  clean in 20 minutes with slack within 7 ps, or
   compute every pin's access before the round; either is to be judged on
   5_post_placed.odb first.
-* Setup loses about 34 ps from global route to the routed wires at the
-  worst SS endpoint, on a path with 45 ps of clock skew against it. The
-  post-route repair mended it with 6 swaps on the extracted wires, but
-  that result has not been routed and timed.
+* Worst setup at SS falls by about 34 ps from global route to the routed
+  wires, and the routed worst is a path with 45 ps of clock skew against
+  it. The post-route repair took it to +4.29 ps with 6 swaps on the
+  extracted wires, but that result has not been routed and timed.
 * Hold repair at global route runs on one core (68 minutes for the stage).
 * The final database's mean clock arrivals (F4), clock and slew figures,
   the shift simulation with spares, hold cells by class and sign-off are

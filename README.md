@@ -129,10 +129,11 @@ the fit read setup 13 to 21 ps too well, so global route now repairs setup
 to 20 ps and hold to 11 ps. Run 018, the first 1.2 build, reached the hold
 repair of global route and stopped at the shift SDC on a fault now fixed.
 Run 019 (runs/019-release-1.2-build.rst) built 1.2 through detailed route
-with no marker, and its post-route stage repaired func setup at SS (-14.05
-ps once routed) and hold at FF (+1.92 ps) with 134 cells and 6 threshold
-swaps, but all three of its routing rounds stopped on DRT-1231 at scan
-pins of flops that the repair did not touch, and the stage failed. 1.2 has
+with no marker. Routed, it read -14.05 ps of setup at SS and +1.92 ps of
+hold at FF. The post-route stage's repair session added 134 cells and made
+6 threshold swaps for them, but all three of its routing rounds stopped on
+DRT-1231 at scan pins of flops that the repair did not touch, so the repair
+was never routed or timed, and the stage failed. 1.2 has
 no final database or sign-off yet, so none of the figures above is 1.2's.
 
 eco/ and signoff/qe_engine_hold.toml stay at this commit, although they no
