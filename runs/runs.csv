@@ -22,4 +22,4 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 016 ECO,5841ed1 (eco/ attempt 3),sign-off (GDS),0.008327,0.0,0.007403,0,0,11000.9,release run of 1.1 in the same make signoff: ECO equal to run 015 (253 delay cells; round 1 DRT-1231; round 2 clean); signoff qe_engine_hold PASS (30 passed; frozen 253 added 0 moved 579 nets rerouted; record 19 of 19); own checks pass; --release PASS; release 1.1
 017,4baaff6 (build inputs of 3245984),final database,0.0087,0.0,0.0013,0,0,10982.5,release 1.0 rebuilt on a slower machine at 12 threads for the wire fit: every stage equal to run 016 (global route 45 min; detailed route 66 min at 32.5 GB); fit of flow/wire_rc.tcl; global route against routed SPEF: at the 20 endpoints worst once routed hold lost 7 to 10 ps on average with the kit values and 6 to 8 ps with the fit (within 0.4 ps at the endpoints worst on the estimate); 1.1 LEF and outline DEF for 1.2
 018,working tree of 17cccde,global route (stopped),,,,,,,first 1.2 build: synthesis to scan byte-equal to 1.0; 58 spare groups (986 cells; 1.08%); tree with spares +17.6/+1.6 ps; global route at 4 threads with the kit wire values: func hold repair 3916 buffers; stopped reading shift.sdc (mean-arrival record kept across sta::clear_sta; fixed in 2827b3a)
-019,1206dcc,post-route stage,-0.01405 (routed before repair),-0.0698,0.00192 (routed before repair),0,0 (route stage),,first 1.2 layout: stages to the tree equal run 018; global route on the fitted wires +20.17/+8.04 ps after 4038+47 hold buffers (68 min); detailed route 81 min 33.7 GB; routed func SS setup -14.05 ps and FF hold +1.92 ps; post-route repair 134 cells and 6 swaps; all three routing rounds stopped on DRT-1231 at unchanged SDFHx1 pins (SE, SE, SI); stage failed; no final database
+019,1206dcc,post-route stage,-0.01405 (routed before repair),-0.0698,0.00192 (routed before repair),0,0 (route stage),,first 1.2 layout: stages to the tree equal run 018; global route on the fitted wires +20.17/+8.04 ps after 4038+47 hold buffers (68 min); detailed route 81 min 33.7 GB; routed func SS setup -14.05 ps and FF hold +1.92 ps; post-route repair 134 cells and 6 swaps; all three routing rounds stopped on DRT-1231 at unchanged SDFHx1 pins (SE SE and SI); stage failed; no final database
