@@ -282,7 +282,7 @@ utl::info FLW 46 "[llength $ungated_macros] ungated macros taken off the clock n
 # Repair left a buffer on each long clock port net. The tree builder makes
 # its own root, so the port drives the net behind that buffer again.
 foreach port {clk_core clk_cfg} {
-  set net [$block findNet $port]
+  set net [[$block findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { ![string match BUF* [[$inst getMaster] getName]] } {
@@ -320,8 +320,29 @@ foreach gate [clock_gates] {
   }
 }
 # ungated macros on the tree
-# An ungated macro gets a buffer beside the nearest flop gate, fed from that
-# gate's clock, so that it sits at the gates' depth.
+# An ungated macro gets a buffer beside the nearest flop gate on clk_core,
+# fed from that gate's clock, so that it sits at the gates' depth. Only the
+# register port's gates are on clk_cfg.
+set core_gates {}
+set cfg_gates {}
+foreach gate $flop_gates {
+  set port [clock_port [$gate findITerm CLK]]
+  if { $port == "clk_core" } {
+    lappend core_gates $gate
+  } elseif { $port == "clk_cfg" && [string match u_cfg_port.* [$gate getName]] } {
+    lappend cfg_gates $gate
+  } else {
+    utl::error FLW 57 "Clock gate [$gate getName] is clocked from '$port', not from clk_core or the register port's clk_cfg."
+  }
+}
+if { ![llength $core_gates] } {
+  utl::error FLW 58 "No flop clock gate is on clk_core."
+}
+set cfg_names {}
+foreach gate $cfg_gates {
+  lappend cfg_names [$gate getName]
+}
+utl::info FLW 59 "[llength $cfg_gates] clock gates on clk_cfg are skipped for the ungated macros: [join [lsort $cfg_names] {, }]."
 set macro_drivers $macro_gates
 set macro_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set index 0
@@ -330,10 +351,7 @@ foreach entry $ungated_macros {
   set pin_box [[lindex $clock_iterms 0] getBBox]
   set best ""
   set best_distance 1e18
-  foreach gate $flop_gates {
-    if { [[[$gate findITerm CLK] getNet] getName] == "clk_cfg" } {
-      continue
-    }
+  foreach gate $core_gates {
     set gate_box [$gate getBBox]
     set distance [expr { abs([$gate_box xMin] - [$pin_box xMin]) + abs([$gate_box yMin] - [$pin_box yMin]) }]
     if { $distance < $best_distance } {
@@ -361,7 +379,7 @@ global_connect
 # Long-wire repair inside the tree builder may pick any flavour. Every
 # buffer of the tree is LVT.
 foreach port {clk_core clk_cfg} {
-  set queue [list [$block findNet $port]]
+  set queue [list [[$block findBTerm $port] getNet]]
   while { [llength $queue] } {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -388,7 +406,7 @@ foreach port {clk_core clk_cfg} {
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
 set trunk_leaves 0
 foreach port {clk_core clk_cfg} {
-  set queue [list [$block findNet $port]]
+  set queue [list [[$block findBTerm $port] getNet]]
   while { [llength $queue] } {
     set queue [lassign $queue net]
     set buffers 0

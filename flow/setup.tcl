@@ -54,6 +54,39 @@ proc design_setup { } {
   read_constraints $::env(SDC_FILE)
 }
 
+# clock domain
+# A clock pin is followed back through buffers, inverters and clock gates to
+# the port that drives it, because the tree builder gives its nets names of
+# its own.
+proc clock_port { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 50 } { incr depth } {
+    set ports [$net getBTerms]
+    if { [llength $ports] } {
+      return [[lindex $ports 0] getName]
+    }
+    set inst NULL
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set inst [$pin getInst]
+        break
+      }
+    }
+    if { $inst == "NULL" } {
+      break
+    }
+    set master_name [[$inst getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master_name] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
 # constraints
 # Every object the SDC names must exist, so a warning of a name that
 # matches nothing stops the stage. read_sdc adds to the constraints already
