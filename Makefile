@@ -107,6 +107,9 @@ check-floorplan: $(BUILD)/3_place.odb
 check-floorplan-bad: $(BUILD)/3_place.odb
 	! $(OPENROAD) -db $< tests/cases/floorplan_bad/flip_in0.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -q '^FAIL orientation' $(LOGS)/check_floorplan_bad.log
+	! FLOORPLAN_BAD=$(abspath $(BUILD))/floorplan_bad $(OPENROAD) -db $< tests/cases/floorplan_bad/chain_count_17.tcl \
+	  > $(LOGS)/check_floorplan_chains_bad.log 2>&1
+	grep -q '^FAIL chains .*17 chains (at most 16)' $(LOGS)/check_floorplan_chains_bad.log
 
 # input stamps
 # Each stage depends on a stamp that holds the hashes of its inputs. The stamp
@@ -171,7 +174,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(call openroad_stage,3_place,place)
 
 # scan stitching
-$(BUILD)/3_scan.stamp: $(BUILD)/3_place.odb $(SDC_FILE) flow/setup.tcl flow/scan.tcl FORCE
+$(BUILD)/3_scan.stamp: $(BUILD)/3_place.odb $(SDC_FILE) flow/setup.tcl flow/scan_plan.tcl flow/scan.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/3_scan.odb: $(BUILD)/3_scan.stamp

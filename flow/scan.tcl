@@ -1,43 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_plan.tcl]
 
 read_db $::env(FLOW_BUILD)/3_place.odb
 design_setup
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count 16
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       return $iterm
-    }
-  }
-  return ""
-}
-
-# clock domain
-# A clock pin is followed back through buffers, inverters and clock gates to
-# the port that drives it.
-proc clock_port { iterm } {
-  set net [$iterm getNet]
-  for { set depth 0 } { $net != "NULL" && $depth < 50 } { incr depth } {
-    set ports [$net getBTerms]
-    if { [llength $ports] } {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [driver_of $net]
-    if { $driver == "" } {
-      break
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if { [string match ICG* $master_name] } {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master_name] } {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
     }
   }
   return ""
@@ -105,17 +78,12 @@ proc unit_flops { unit_list } {
 }
 
 # chain lengths
-# The flops are shared out evenly. The register port's flops open the
-# northernmost chain, which fills up with core flops after a lockup latch.
+# The register port's flops open the northernmost chain, which fills up with
+# core flops after a lockup latch.
 set cfg_units [dict get $units clk_cfg]
 set core_units [lsort -real -index 1 [dict get $units clk_core]]
 set cfg_flops [unit_flops $cfg_units]
-set base [expr { $flop_total / $chain_count }]
-set extra [expr { $flop_total % $chain_count }]
-set lengths {}
-for { set index 0 } { $index < $chain_count } { incr index } {
-  lappend lengths [expr { $base + ($index >= $chain_count - $extra) }]
-}
+set lengths [chain_lengths $flop_total $chain_count]
 if { $cfg_flops >= [lindex $lengths end] } {
   utl::error FLW 33 "$cfg_flops clk_cfg flops do not fit one chain of [lindex $lengths end]."
 }

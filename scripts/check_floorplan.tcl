@@ -1,6 +1,9 @@
 # Floorplan rules of the plan, on a legally placed database given by openroad -db
 
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+# A bad case may give a copy of the flow's Tcl instead.
+if { ![info exists flow_dir] } {
+  set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+}
 set failures 0
 set rules 0
 
@@ -461,6 +464,51 @@ rule layers {
     return [list FAIL [join [lrange $offenders 0 9] {; }]]
   }
   list PASS "signal layers up to [lindex [lsort -unique $named] end] in the flow, pins at M7 or below"
+}
+
+# scan chains
+# The flow's scan plan shares the placed design's scan flops out to at most
+# 16 chains, within 10% of each other in length, each with its own ports.
+rule chains {
+  source [file join $flow_dir scan_plan.tcl]
+  set flops 0
+  foreach inst [$block getInsts] {
+    if { [string match SDF* [[$inst getMaster] getName]] } {
+      incr flops
+    }
+  }
+  if { !$flops } {
+    error "the database holds no scan flop"
+  }
+  set lengths [chain_lengths $flops $chain_count]
+  set offenders {}
+  if { $chain_count < 1 || $chain_count > 16 } {
+    lappend offenders "$chain_count chains (at most 16)"
+  }
+  if { [llength $lengths] != $chain_count } {
+    lappend offenders "[llength $lengths] lengths for $chain_count chains"
+  }
+  if { [tcl::mathop::+ {*}$lengths] != $flops } {
+    lappend offenders "lengths add up to [tcl::mathop::+ {*}$lengths] of $flops flops"
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr { $shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0 }]
+  if { $spread > 10.0 } {
+    lappend offenders [format "lengths %d to %d, %.1f%% over the shortest" $shortest $longest $spread]
+  }
+  for { set index 0 } { $index < $chain_count } { incr index } {
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      if { [$block findBTerm $port] == "NULL" } {
+        lappend offenders "no port $port"
+      }
+    }
+  }
+  if { [llength $offenders] } {
+    return [list FAIL [join [lrange $offenders 0 4] {; }]]
+  }
+  list PASS [format "%d chains of %d to %d of %d scan flops (%.1f%% over the shortest, within 10%%), each with its ports" \
+    $chain_count $shortest $longest $flops $spread]
 }
 
 # cell overlap
