@@ -21,7 +21,7 @@ export FLOW_REPORTS := $(REPORTS)
 export SDC_FILE
 
 .PHONY: synth floorplan place scan spares cts global-route route post-route final gds lef liberty netlist sdc spef views picture signoff \
-  ci-flow feed-points clean ci ci-bench ci-layout check-floorplan check-floorplan-bad
+  ci-flow feed-points clean ci ci-bench ci-layout check-floorplan check-floorplan-bad check-clock-ladder
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -64,7 +64,7 @@ CI_MAKE := $(MAKE) --no-print-directory -j1 BUILD=$(CI_BUILD)
 
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --keep-going --output-sync=target ci-layout ci-bench ci-model ci-sizes ci-reset \
-	  check-intent ci-configs
+	  check-intent ci-configs check-clock-ladder
 
 # testbench, model and simulations
 ci-bench:
@@ -99,6 +99,11 @@ ci-early: ci-flow
 
 ci-floorplan: ci-flow
 	$(CI_MAKE) check-floorplan check-floorplan-bad
+
+# clock driver ladder of the post-route stage, and a ladder without BUFx12
+check-clock-ladder:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) tests/cases/clock_ladder/ladder.tcl 2>&1 | tee $(LOGS)/clock_ladder.log
 
 # floorplan rules on the placed design
 check-floorplan: $(BUILD)/3_place.odb

@@ -7,11 +7,42 @@
 # larger size of its cell. They need a session with the typical corner, the
 # constraints and the extracted parasitics loaded.
 
-# next larger size of each clock driver that the flow uses, as a dict
+# next larger size of each clock driver, as a dict
+# Every clock gate and buffer of the cell library has an entry but the two
+# largest, ICGx8DC and BUFx24, so the tree's own sizes are covered too. A
+# DC gate steps to the next plain gate that drives more.
 set clock_driver_ladder {
-  ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5 ICGx5 ICGx8DC
-  BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f
-  BUFx12f BUFx16f BUFx16f BUFx24
+  ICGx1 ICGx2 ICGx2 ICGx3 ICGx2p67DC ICGx3 ICGx3 ICGx4 ICGx4 ICGx5 ICGx4DC ICGx5
+  ICGx5 ICGx6p67DC ICGx5p33DC ICGx6p67DC ICGx6p67DC ICGx8DC
+  BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx5 BUFx5 BUFx6f BUFx6f BUFx8
+  BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
+}
+set clock_driver_tops {ICGx8DC BUFx24}
+
+# ladder against the library
+# Each clock gate or buffer master that the library holds must have a larger
+# size or be the largest of its kind.
+proc check_clock_driver_ladder { } {
+  set missing {}
+  foreach lib [get_libs *] {
+    foreach cell [get_lib_cells -quiet [get_name $lib]/*] {
+      set name [get_name $cell]
+      if { ![regexp {^((?:ICG|BUF)[A-Za-z0-9]+)_ASAP7_75t_[A-Z]+$} $name - size] } {
+        continue
+      }
+      if { $size in $::clock_driver_tops } {
+        continue
+      }
+      if { ![dict exists $::clock_driver_ladder $size] } {
+        lappend missing $size
+      } elseif { [[ord::get_db] findMaster [regsub $size $name [dict get $::clock_driver_ladder $size]]] == "NULL" } {
+        lappend missing "$size to [dict get $::clock_driver_ladder $size]"
+      }
+    }
+  }
+  if { [llength $missing] } {
+    utl::error FLW 214 "The clock driver ladder lacks [join [lsort -unique $missing] {, }]."
+  }
 }
 
 # worst rise or fall slew of a pin at TT, in ps

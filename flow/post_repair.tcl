@@ -10,6 +10,7 @@ design_setup
 use_fitted_wires
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
+check_clock_driver_ladder
 
 # margins
 # Sign-off asks for 6 ps of hold, and this timing read up to 0.8 ps more hold
