@@ -70,11 +70,8 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
-# Both configurations are read, and the hold ECO's is held to the lock.
 ci-configs:
 	signoff validate $(SIGNOFF_CONFIG)
-	signoff validate $(ECO_CONFIG)
-	signoff run $(ECO_CONFIG) --only lock --out build/signoff/ci-hold
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -257,8 +254,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
 
 # hand-off views
-# They are built from the final database in FINAL_DIR: the flow's by default,
-# and the hold ECO's with FINAL_DIR=build/eco (make eco-views).
+# They are built from the final database in FINAL_DIR, the flow's by default.
 FINAL_DIR ?= $(BUILD)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
@@ -389,7 +385,6 @@ clean:
 
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
 include scripts/intent.mk
 include scripts/wire_rc.mk
 

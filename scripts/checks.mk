@@ -9,7 +9,6 @@ CHECKS_OUT ?= build/checks
 .PHONY: checks check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset check-spares
 
 # own checks on the final database
-# FINAL_DIR=build/eco and CHECKS_OUT=build/eco/checks run them on the hold ECO's.
 checks: check-clock check-hold check-vt check-utilisation check-scan-chains check-scan-shift check-reset check-spares
 
 # Both corners run, and either failing fails the target.
