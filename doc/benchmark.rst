@@ -491,8 +491,8 @@ and the workload case checks that ``STATUS.XBAR_CONFLICT`` stays clear.
 Cycle bound
 -----------
 
-The steady-state cycles per batch are the largest of three bounds
-(*Gorham-QE plan*, Cycle count):
+The steady-state cycles per batch are the largest of three bounds, plus the
+hand-over (*Gorham-QE plan*, Cycle count):
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +507,8 @@ The steady-state cycles per batch are the largest of three bounds
      - ``32 x NCOLS``
      - 128
    * - Egress
-     - ``64 x NOUT + T`` with one trailer beat
-     - 65
+     - ``64 x NOUT + T + 8 x L x LAGS`` with one trailer beat
+     - 113
 
 The benchmark therefore needs 128 cycles a batch against the 160 required,
 and the 32 spare cycles cover the hand-over between batches. Compute and

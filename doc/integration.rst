@@ -292,8 +292,9 @@ own cycles while its reset is asserted (3.6 ns of ``clk_core``, 16 ns of
        are emptied, and the crossings' core ends are cleared.
        ``in_tready`` and ``out_tvalid`` fall at once, and a packet being
        sent is cut off without ``out_tlast``. The schedule SRAM keeps its
-       contents. A core register access in flight is acknowledged once when
-       the crossing is up again and sets ``LINK.ABORTED``
+       contents. A core register access pending when the port sees the reset
+       is acknowledged once when the crossing is up again and sets
+       ``LINK.ABORTED``
    * - ``rst_cfg_n``
      - clk_cfg
      - 4 ns from the pin, clock latency ignored, no hold check
@@ -308,10 +309,11 @@ each side has seen, through a synchroniser, that the other is released. A
 reset of either pin, of any length, therefore neither starts nor repeats a
 transfer. At power-up we assert both, run both clocks, and release them in
 either order (the testbench holds both for 12 ``clk_cfg`` cycles). A beat or
-a register request may be offered from the first cycle after the release. An
-access to a core register made while ``LINK.CORE_DOWN`` is 1 waits,
-unacknowledged, until the crossing is up. The full table of outcomes is in
-the Gorham-QE interface, section Resets.
+a register request may be offered from the first cycle after the release,
+and ``in_tready`` rises at the third ``clk_core`` edge after the release of
+``rst_core_n``. An access to a core register made while ``LINK.CORE_DOWN``
+is 1 waits, unacknowledged, until the crossing is up. The full table of
+outcomes is in the Gorham-QE interface, section Resets.
 
 The chip's reset sources are asynchronous to both clocks, so the functional
 SDC bounds each reset pin by a maximum delay with clock latency ignored and

@@ -165,7 +165,8 @@ the first beat of each batch.
 The engine accepts at most one beat every second cycle: after a beat is taken,
 ``in_tready`` is low for at least one cycle. It is also low while both ingress
 buffers hold batches that have not finished evaluation, and while the core is
-in reset. ``in_tvalid`` may rise and fall at any time, and a beat offered with
+in reset. Otherwise ``in_tready`` is high, whether or not a beat is offered.
+``in_tvalid`` may rise and fall at any time, and a beat offered with
 ``in_tready`` low is not taken. The transfer follows AXI4-Stream: a beat is
 taken at a rising edge of ``clk_core`` where both ``in_tvalid`` and
 ``in_tready`` are high.
@@ -174,15 +175,17 @@ A batch is accepted when its ``in_tlast`` falls on beat ``16 x NCOLS``. It is
 malformed when ``in_tlast`` comes on any other beat. Beats beyond
 ``16 x NCOLS`` are taken and dropped. A malformed batch is discarded whole at
 its ``in_tlast`` beat, its buffer is freed for the next batch, and
-``STATUS.BATCH_ERR`` is set. Nothing of it is evaluated and nothing of it
-leaves on the egress stream.
+``STATUS.BATCH_ERR`` is set within three ``clk_core`` cycles of that beat.
+Nothing of it is evaluated and nothing of it leaves on the egress stream.
 
 Egress stream
 -------------
 
 Every accepted batch produces one output packet, in the order in which the
 batches arrived. The packet holds ``NOUT`` result columns (0 to 3, set in
-``CONFIG``), then a trailer.
+``CONFIG``), then a trailer. A packet keeps the ``NOUT`` with which its batch
+was evaluated, even when ``CONFIG`` is written while the packet waits on the
+stream.
 
 Result column ``c`` (``c < NOUT``) takes 16 beats. Beat ``j`` of the column
 carries rows ``8j`` to ``8j+7``, row ``8j+i`` in lane ``i`` (bits
@@ -200,10 +203,11 @@ for it.
 
 Packet lengths are therefore 1, 17, 34 and 50 beats for ``NOUT`` of 0 to 3.
 Result beats leave at most one every fourth cycle, because the egress buffer
-is read 64 bits a cycle, and trailer beats at most one a cycle. ``out_tvalid``
-and ``out_tdata`` follow AXI4-Stream: once ``out_tvalid`` is high, the beat is
-held until ``out_tready`` takes it. ``out_tvalid`` is low while the core is in
-reset.
+is read 64 bits a cycle, except that a beat read while ``out_tready`` held the
+one before it follows that one at once. Trailer beats leave at most one a
+cycle. ``out_tvalid`` and ``out_tdata`` follow AXI4-Stream: once
+``out_tvalid`` is high, the beat is held until ``out_tready`` takes it.
+``out_tvalid`` is low while the core is in reset.
 
 Register port
 -------------
@@ -212,9 +216,12 @@ The port is a four-phase handshake on ``clk_cfg``. The host raises ``cfg_req``
 with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until
 ``cfg_ack`` rises. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is
 high. The host then lowers ``cfg_req``, and the port lowers ``cfg_ack`` in
-response. A new request starts only after ``cfg_ack`` is low. An access to a
-``cfg`` register below takes a few ``clk_cfg`` cycles, and one to a ``core``
-register crosses to ``clk_core`` and back, about 6 ``clk_cfg`` cycles.
+response. A new request starts only after ``cfg_ack`` is low. The port takes
+a request at the second ``clk_cfg`` edge after ``cfg_req`` rises.
+``cfg_ack`` rises 2 ``clk_cfg`` cycles after ``cfg_req`` for a ``cfg``
+register below or an unmapped address, and 10 to 12 for a ``core`` register,
+whose access crosses to ``clk_core`` and back. It falls 2 cycles after
+``cfg_req`` falls.
 
 Unmapped addresses read as 0, and writes to them and to read-only registers
 are acknowledged and ignored.
@@ -241,7 +248,7 @@ are acknowledged and ignored.
      - ``CTRL``
      - core
      - RW
-     - bit 0 ``RUN``
+     - bit 0 ``RUN``, other bits read as 0
    * - 0x03
      - ``CONFIG``
      - core
@@ -261,17 +268,18 @@ are acknowledged and ignored.
      - ``SCHED_COMMIT``
      - core
      - WO
-     - Writes the staged slots to the schedule step in bits 5:0
+     - Writes the staged slots to the schedule step in bits 5:0, and bits
+       31:6 are ignored. Reads as 0
    * - 0x10 to 0x1F
      - ``CONST[k]``
      - core
      - RW
-     - 32-bit constant ``k``
+     - 32-bit constant ``k``, 0 at reset
    * - 0x20 to 0x20 + N - 1
      - ``SLOT[i]``
      - cfg
      - RW
-     - Staged slot of ALU ``i``
+     - Staged slot of ALU ``i``, 0 at reset
 
 ``LINK`` fields:
 
@@ -290,7 +298,7 @@ are acknowledged and ignored.
        (write 1 to clear)
 
 ``CONFIG`` fields. The reset value is 0x0001_0014 (4 columns, 1 result
-column, L = 2, no lag).
+column, L = 2, no lag), and bits outside the fields read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +308,8 @@ column, L = 2, no lag).
      - Description
    * - 3:0
      - ``NCOLS``
-     - Input columns per batch, 1 to 8 (0 and values above 8 act as 8)
+     - Input columns per batch, 1 to 8 (0 and values above 8 act as 8 and
+       read back as written)
    * - 5:4
      - ``NOUT``
      - Result columns per batch, 0 to 3
@@ -333,7 +342,9 @@ column, L = 2, no lag).
      - A write to ``CONFIG``, ``CONST`` or the schedule came while busy
    * - 8
      - ``BUSY``
-     - Live. The sequencer is running a batch or its epilogue
+     - Live. 1 while the sequencer runs a batch or its epilogue, and while
+       it waits at a batch boundary for a partly received batch or a
+       draining egress buffer
    * - 9
      - ``OUT_PENDING``
      - Live. An egress packet is being written or sent
@@ -547,9 +558,9 @@ reference model rejects a schedule that breaks one:
    result columns and the selection bitmap alike.
 5. No slot has a lag above ``CONFIG.LAGS``.
 
-Rules 1, 2 and 4 concern timing that the hardware cannot see, and a schedule
+Rules 1 and 2 concern timing that the hardware cannot see, and a schedule
 that breaks them gives undefined values in the affected rows. The hardware
-enforces rule 3 and 5 as described under conflicts below.
+enforces rules 3, 4 and 5 as the conflicts table below gives.
 
 Conflicts and outcomes
 ----------------------
@@ -574,12 +585,16 @@ Conflicts and outcomes
      - It still counts as named and takes a lane, when the slot is live. A
        slot is live when its strip exists, its operation is one that its ALU
        type has and is not ``NOP``, and its destination is valid. A slot with
-       no destination is live, and a ``NOP`` slot names no column
+       no destination is live. A column named at a lag other than 0 takes no
+       lane. Only the ``LAG`` of a ``NOP`` slot is checked (rule 5), and its
+       other fields are ignored
    * - Two slots write one row of one result column or of the bitmap in
        different steps
      - The later write wins
-   * - A slot names a column at or above ``NCOLS``
-     - The operand is null (those buffer rows hold no value)
+   * - A slot names a column at or above the ``NCOLS`` sampled for its batch
+     - The operand is null (those buffer rows hold no value). The columns
+       that the batch carried keep their values when ``NCOLS`` changes
+       under it
    * - A slot's lag is above ``CONFIG.LAGS``
      - The slot is suppressed, and ``STATUS.SCHED_ERR`` is set
    * - A destination names an ALU at or above N, or result column 3
@@ -637,26 +652,36 @@ buffer and schedule macros are not reset.
        ``out_tlast``. The schedule SRAM keeps its contents. ``LINK.CORE_DOWN``
        is 1 from the time the port sees the reset until the crossing is up
        again
-   * - An access to a core register pending when ``rst_core_n`` is asserted
-     - It is not applied after the reset. Once the crossing is up again it
-       is acknowledged once, a read returns 0, and ``LINK.ABORTED`` is set.
+   * - An access to a core register pending when the port sees the core
+       reset
+     - The port sees a core reset at the second ``clk_cfg`` edge after the
+       core has cleared its end of the link, 1.5 to 3 ``clk_cfg`` cycles
+       after the pin. An access taken before then, which includes one whose
+       ``cfg_req`` rose up to 0.5 to 0.7 ``clk_cfg`` cycles after the pin,
+       is not applied after the reset. Once the crossing is up again it is
+       acknowledged once, a read returns 0, and ``LINK.ABORTED`` is set.
        Whether it took effect before the reset is not known, so the host
-       must reload the registers
-   * - An access to a core register made while ``LINK.CORE_DOWN`` is 1
+       must reload the registers. An access whose answer the port has
+       already taken from the core is instead acknowledged normally, with
+       its data and without ``LINK.ABORTED``, as late as about five
+       ``clk_cfg`` cycles after the pin
+   * - An access to a core register taken while ``LINK.CORE_DOWN`` is 1
      - It waits, unacknowledged, and is carried out normally once the
-       crossing is up. The port sees a core reset two to three ``clk_cfg``
-       cycles after its pin, so an access taken in that window counts as
-       pending and is aborted as above
-   * - An access to a cfg register while the core is in reset
-     - Carried out normally
+       crossing is up. Every access is acknowledged once and applied at
+       most once
+   * - An access to a cfg register or an unmapped address while the core
+       is in reset
+     - Carried out normally, as while the core runs, without setting
+       ``LINK.ABORTED``
    * - ``rst_cfg_n`` asserted alone
      - The port's state, the staged slots and ``LINK`` return to reset, and
        ``cfg_ack`` goes low. Core state and evaluation are not disturbed, and
        no transfer to the core is started or repeated. After the release, a
        ``cfg_req`` already high is ignored until it has been seen low once
    * - First cycle after a reset is released
-     - The port behind it accepts a transfer: a beat on the ingress stream,
-       or a request on the register port
+     - A transfer may be offered from the first cycle: a beat on the
+       ingress stream, or a request on the register port. ``in_tready``
+       rises at the third ``clk_core`` edge after the release
 
 A crossing between the two domains is taken down when either side enters
 reset, and comes up only after both ends have been cleared and each side has

@@ -296,17 +296,20 @@ writing by pass ``8b - 2``, so only the drain can hold the sequencer.
 Cycle count
 -----------
 
-The steady-state cycles per batch is the largest of three bounds, plus the
-hand-over at batch boundaries:
+The steady-state cycles per batch is the largest of three bounds, plus a
+hand-over of at most 24 cycles at batch boundaries:
 
 * compute: ``64 x L`` (eight strips of ``L`` eight-cycle steps);
 * ingress: ``32 x NCOLS`` (16 beats a column, one beat every second cycle);
-* egress: ``64 x NOUT + T``, with ``T`` trailer beats (1 for ``NOUT`` below
-  2, else 2).
+* egress: ``64 x NOUT + T + 8 x L x LAGS``, with ``T`` trailer beats (1 for
+  ``NOUT`` below 2, else 2). The egress idles ``8 x L x LAGS`` cycles a
+  batch because a packet can start only once the last ``LAGS`` passes of
+  its batch are done, and these run inside the next batch, which starts
+  only once the egress buffer of the batch before has drained.
 
-The reference model computes this bound for any configuration. The
-benchmark's measured figure, ``FIGURE batch_cycles N`` from the testbench's
-workload run, is the mean cycles per batch in steady state.
+The reference model computes this bound without the lag term of the egress
+bound. The benchmark's measured figure, ``FIGURE batch_cycles N`` from the
+testbench's workload run, is the mean cycles per batch in steady state.
 
 Clocks and resets
 -----------------

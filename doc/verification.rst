@@ -18,8 +18,8 @@ comment that says so.
 ``counts.hex``
   Four 32-bit words: lines in ``script.hex``, beats in ``in.hex``, beats in
   ``out.hex``, and the egress bound. The egress bound is the model's cycles
-  per batch for a case that runs egress-bound (``64 x NOUT + T`` from the
-  plan's cycle count), and 0 for every other case.
+  per batch for a case that runs egress-bound (``64 x NOUT + T``, the
+  plan's egress bound at ``LAGS`` = 0), and 0 for every other case.
 
 ``script.hex``
   One 96-bit command a line, run in order:

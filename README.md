@@ -28,7 +28,7 @@ typical-only SRAM views and is an estimate, as are power and IR drop.
 | Hold at SS, TT and FF, 10 ps uncertainty | WNS >= 0 | +5.0 ps at SS, +5.6 ps at TT (both at an ingress validity flop), +1.3 ps at FF (at a schedule SRAM data input, an estimate), in both modes | +15.0 ps at SS, +13.3 ps at TT (an ingress validity flop), +7.4 ps at FF (an ingress buffer data input, an estimate), in both modes | `signoff` slack |
 | Hold margin for flat chip timing (1.1 only) | at least +6 ps, every corner and mode | not set | +7.4 ps, met | `signoff` goals (qe_engine_hold) |
 | Throughput, 16-node tree, 128-row batch | at most 160 cycles | 135 cycles (`bench_batch_cycles`) | 135 cycles | `signoff` bench, workload run |
-| Egress-bound batch, three result columns | bound 194, goal at most 213 | 199 cycles | 199 cycles | `signoff` bench and goals |
+| Egress-bound batch, three result columns | bound 194 (for `LAGS` = 0), goal at most 213 | 199 cycles | 199 cycles | `signoff` bench and goals |
 | Ingress input delay | 365 ps | in the SDC from the mean arrival; `sdc` check passes; the Liberty views leave 108.6 ps or more of setup room at every input at SS | as 1.0; 108.5 ps of setup room | `signoff` sdc, `make check-liberty` |
 | Egress output delay | 455 ps | as above; `out_tready` at 455 ps and `in_tready` at 365 ps, both in the locked limits | as 1.0 | `signoff` sdc |
 | Register port input and output delay | 45% of 4 ns | as above | as 1.0 | `signoff` sdc |
@@ -55,9 +55,7 @@ signoff` from a clean checkout of that commit with an empty build folder at
 passed, and `--release` passed on the same build. Runs 014 and 015 rebuilt
 its database on new machines with every stage's figures equal to run 013's,
 and signed it off again with the faults check passing 6 of 6 (run 015:
-`SIGNOFF PASS qe_engine: 29 passed`). The commits after 3245984 leave every
-input of the 1.0 database as it was (rtl/, constraints/, flow/ and the
-Makefile's stage rules up to `build/flow/6_final.odb`).
+`SIGNOFF PASS qe_engine: 29 passed`).
 
 Release 1.1 raises hold to at least +6 ps at SS, TT and FF in both modes,
 as margin for flat timing at the chip level, which can read a block's inner
