@@ -367,7 +367,10 @@ to M7 and sized with M5's wire resistance.
 
 The three ungated macros (the ingress buffers and the schedule SRAM) are
 taken off the clock before the tree is built and get a buffer beside the
-nearest gate, fed from that gate's clock. A macro that still arrives after
+nearest clock gate on clk_core, fed from that gate's clock. Each gate's
+clock is found by tracing its clock pin back to a port, because the tree
+builder gives every net a name of its own, and the register port's gates on
+clk_cfg are left out. A macro that still arrives after
 the gated flops' mean takes its clock one level further up the tree. The
 tree builder also hangs a few flops straight on nets that drive its own
 buffers, and the long wire of one of them gave run 009 its worst clock slew
@@ -434,7 +437,9 @@ capacitance limit and the clock pins over 57 ps of slew at TT. If nothing
 is under 0 ps of setup or 7 ps of hold and nothing is over a limit, the
 database goes on unchanged. Otherwise fill is removed; slew and capacitance
 are repaired to 10% under their limits; each clock driver over the clock
-bound takes the next larger size of its cell (flow/clock_slew.tcl); setup
+bound takes the next larger size of its cell (flow/clock_slew.tcl, where
+every clock gate and buffer of the library but ICGx8DC and BUFx24 has one,
+or the stage stops); setup
 and hold are repaired with every unchanged cell locked; each endpoint that
 repair_timing leaves under 9 ps gets delay cells right at its pin; and the
 nets of new, resized and moved cells lose their wires. A pin access session

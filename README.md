@@ -221,7 +221,12 @@ model's tests and the check that the committed cases match their generator,
 the engine at `INT_ALUS` of 3 and 6, the four-state reset simulation, and
 the flow through detailed placement in `build/ci/flow`, followed by the
 sign-off command's early checks on the placed database and the project's
-floorplan check (with its bad case). CI places by wirelength alone
+floorplan check, and the post-route stage's clock driver ladder against the
+cell library (`make check-clock-ladder`). The floorplan check holds the
+placed design and the flow's settings to the floorplan and scan targets,
+the scan plan of flow/scan_plan.tcl among them (at most 16 chains, within
+10%), and its bad cases, a macro turned and a plan of 17 chains, must fail
+it. CI places by wirelength alone
 (`GPL_TIMING_DRIVEN=0`), the one way in which its layout differs from the
 full flow's; none of the checks it runs depends on where the cells lie, and
 only `make signoff` judges slack.
@@ -238,11 +243,12 @@ list (`build/handoff/spare_cells.txt`). `make check-views` checks the LEF
 and the Liberty port timing against the budgets. doc/integration.rst tells
 the chip team how to use them.
 
-`make eco` builds the hold ECO on the final database into `build/eco/`,
-and `make eco-views` builds the same hand-off views from it (pin list and
-clock reports in `build/eco/handoff/`). `make eco-cells` lists the flop and
-macro pins that each of the ECO's cells feeds, and `make eco-picture` draws
-its layout with the new cells in black.
+eco/ and signoff/qe_engine_hold.toml hold release 1.1's hold ECO. They are
+outside the build and CI from 1.2 on, and run at 1.1's build commit
+5841ed1 (section Releases), where `make eco` builds the ECO on the final
+database into `build/eco/`, `make eco-views` its hand-off views, `make
+eco-cells` the flop and macro pins that each of its cells feeds, and `make
+eco-picture` its layout with the new cells in black.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs
 the sign-off command (signoff/qe_engine.toml, with the 6 ps hold goal and a
