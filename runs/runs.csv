@@ -24,3 +24,4 @@ run,state,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count
 018,working tree of 17cccde,global route (stopped),,,,,,,first 1.2 build: synthesis to scan byte-equal to 1.0; 58 spare groups (986 cells; 1.08%); tree with spares +17.6/+1.6 ps; global route at 4 threads with the kit wire values: func hold repair 3916 buffers; stopped reading shift.sdc (mean-arrival record kept across sta::clear_sta; fixed in 2827b3a)
 019,1206dcc,post-route stage,-0.01405 (routed before repair),-0.0698,0.00192 (routed before repair),0,0 (route stage),,first 1.2 layout: stages to the tree equal run 018; global route on the fitted wires +20.17/+8.04 ps after 4038+47 hold buffers (68 min); detailed route 81 min 33.7 GB; routed func SS setup -14.05 ps and FF hold +1.92 ps; post-route repair 134 cells and 6 swaps; all three routing rounds stopped on DRT-1231 at unchanged SDFHx1 pins (SE SE and SI); stage failed; no final database
 020,d767f4b (build folder of the run; routed database from 5515590),sign-off,0.004609,0.0,0.007722,0,0,11180.9,1.2 rebuilt equal to run 019 through the first post-route repair; DRT-1231 traced to wires touching the M2 shapes of SDFHx1 D/SE/SI pins away from their access points at routing-window edges; pin access session unroutes 61 such nets and the round runs once clean; first sign-off failed on slew (92 pins on three nets) and clock slew at TT (61.85 ps at one ICGx4 clone); post-route slew repair and clock-driver upsizing; SIGNOFF PASS qe_engine 30 passed with hold 7.72 ps and every own check; mean clk_core arrival 1.8 to 2.1 ps later than 1.1; no release run yet
+021,a2fc9af,sign-off,0.004609,0.0,0.007722,0,0,11180.9,release run of 1.2: one make signoff from a clean checkout at 12 threads with the three flow guards in; every stage equal to run 020; the tree skipped the register port's 18 clk_cfg gates for the ungated macros; ladder check passed; SIGNOFF PASS qe_engine 30 passed and every own check; --release 31 passed (lock and record among them); make signoff 367 min on a slower machine
