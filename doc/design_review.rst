@@ -162,7 +162,7 @@ testbench (doc/verification.rst) unless another check is named.
        warning that names the endpoints, to the sign-off goal.
      - ``make post-route-margin`` (the stage's timing session on 1.0's final
        database with a 40 ps margin kept it with six warnings, run 018);
-       on 1.2's layout (run 020) the stage routed its repair in one round
+       on 1.2's layout (runs 020 and 021) the stage routed its repair in one round
        and judged it: +7.71 ps of hold at FF, over its 7 ps, so no
        warning was needed
    * - F2
@@ -181,7 +181,7 @@ testbench (doc/verification.rst) unless another check is named.
        post-route stage takes the last picoseconds.
      - The losses of run 017; on 1.2's layout (runs 019 and 020) hold at
        FF went from +8.04 ps at global route to +1.92 ps routed, and setup
-       at SS from +20.17 to -14.05 ps; the post-route stage (run 020)
+       at SS from +20.17 to -14.05 ps; the post-route stage (runs 020 and 021)
        added 141 cells, made 6 swaps and one clock-gate resize, and ended
        at +4.61 ps of setup at SS and +7.71 ps of hold at FF; its repair
        took 10 minutes and its one routing round 23, after the pin access
@@ -195,7 +195,7 @@ testbench (doc/verification.rst) unless another check is named.
        kit's clock model. The mean arrivals of both clocks must stay within
        2 ps of 1.1's or be given to the chip as a change.
      - The tree stage's leaf arrivals in run 018 (within 0.6 ps of 1.0's);
-       on run 020's final database sign-off reads clk_core's mean arrival
+       on the final databases of runs 020 and 021 sign-off reads clk_core's mean arrival
        1.8, 2.1 and 2.0 ps later than 1.1's at SS, TT and FF, which the
        integration notes give to the chip as a change
    * - F5
@@ -207,6 +207,6 @@ testbench (doc/verification.rst) unless another check is named.
        ``spare_*``, clocked from clk_core without dont_touch. Only spare
        gates and tie cells are dont_touch.
      - The tree, the scan chain and spare checks and the early sign-off with
-       the spares in (run 018); on 1.2's final database (run 020) the scan
+       the spares in (run 018); on 1.2's final database (runs 020 and 021) the scan
        and spare checks, the shift simulation through all 16 chains and
        sign-off pass with 116 spare flops off the chains

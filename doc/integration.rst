@@ -4,24 +4,23 @@ Gorham-QE integration notes
 Gorham-QE is one expression-evaluation engine of the query accelerator, and
 the chip carries sixteen of them between its scan front end and its
 aggregation units. Each engine is a flat ASAP7 block with 21 SRAM macros and
-76,042 standard cells after the flow (run 013), built for a 1.1 GHz core
+78,127 standard cells after the flow (run 021), built for a 1.1 GHz core
 clock (909 ps) and timed at SS, 0.63 V, 100 C. Batches come from the fabric
 router on a 256-bit AXI4-Stream at the south-west, results leave for an
 aggregation unit on a second 256-bit stream at the east, and a 250 MHz
 register port on the north edge loads schedules and reads status.
 
-Release 1.1 is release 1.0's layout with a hold ECO on it, and it is the
-one to integrate. It adds 253 delay cells and moves nothing else, so that
-hold inside the engine keeps at least +6 ps at every corner in both modes
-(section Release 1.1 below). Release 1.0 was built from commit 3245984 and
-signed off by run 013, and release 1.1 was signed off by run 015 on the
-same 1.0 database rebuilt and again by its release run 016 (commit
-5841ed1), one ``make signoff`` from a clean checkout, which gave the same
-figures and the same views. The repository carries no tags, and the
-Gorham-QE README, section Releases, lists each release with its commits
-and tool versions. What is seen at the ports is specified in the
-Gorham-QE interface, and the floorplan's positions and derivations are in
-Gorham-QE floorplan and power grid.
+Release 1.2 is the one to integrate. It is a new layout at 1.1's outline,
+pins and macro placement, in which the flow itself holds hold inside the
+engine at least +6 ps at every corner in both modes, with spare cells for
+metal-only fixes (section Release 1.2 below). It was signed off by its
+release run 021 (commit a2fc9af), one ``make signoff`` from a clean
+checkout. Release 1.0 (commit 3245984, run 013) and release 1.1, 1.0's
+layout with a hold ECO (commit 5841ed1, runs 015 and 016), came before it.
+The repository carries no tags, and the Gorham-QE README, section Releases,
+lists each release with its commits and tool versions. What is seen at the
+ports is specified in the Gorham-QE interface, and the floorplan's
+positions and derivations are in Gorham-QE floorplan and power grid.
 
 Outline and pins
 ----------------
@@ -202,55 +201,54 @@ Clock, hold and slew figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These figures change with every run, so they stand together in this one
-table. Release 1.0's are run 013's and release 1.1's run 015's, each on its
+table. Release 1.1's are run 015's and release 1.2's run 021's, each on its
 final database with extracted parasitics. Run 016 repeated run 015's
-figures exactly.
+figures exactly, and run 021 repeated those of run 020, 1.2's first build.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - 1.0, run 013
      - 1.1, run 015
+     - 1.2, run 021
      - Measured by
    * - Mean ``clk_core`` arrival at the registers
      -
-     - 289.0 ps at SS, 220.7 ps at TT, 182.8 ps at FF
      - 289.2 ps at SS, 220.8 ps at TT, 182.9 ps at FF
+     - 291.0 ps at SS, 222.9 ps at TT, 184.9 ps at FF
      - ``signoff`` clocks
    * - Port registers from that mean
      - 45.5 ps
-     - 18.5 ps at SS
      - 18.8 ps at SS
+     - 14.6 ps at SS
      - ``signoff`` clocks
    * - Insertion delay, pin to the latest flop or macro clock pin
      - 350 ps
      - 318.3 ps at SS, 202.7 ps at FF
-     - 318.3 ps at SS, 202.7 ps at FF
+     - 318.8 ps at SS, 202.9 ps at FF
      - scripts/clock_report.tcl
    * - Skew, macro clock pins included
      - 80 ps
-     - 43.7 ps at SS (274.5 ps at a tile 2 flop to 318.3 ps), 28.7 ps at FF,
-       estimate. The sign-off's own figure is 45.6 ps at SS
      - 43.3 ps at SS, 28.7 ps at FF, estimate. Sign-off: 45.6 ps at SS
+     - 42.3 ps at SS, 27.3 ps at FF, estimate. Sign-off: 40.2 ps at SS
      - scripts/clock_report.tcl
    * - Clock slew
      - 60 ps at TT
      - 55.0 ps
-     - 55.0 ps
+     - 48.7 ps
      - ``signoff`` clocks
    * - Setup slack
      - at least 0
-     - +8.67 ps at SS, +134.9 ps at TT, +189.8 ps at FF
      - +8.33 ps at SS, +133.4 ps at TT, +189.1 ps at FF
+     - +4.61 ps at SS, +122.1 ps at TT, +176.9 ps at FF
      - ``signoff`` slack
    * - Hold slack
-     - at least 0 (1.1: at least +6 ps, as block margin)
-     - +5.0 ps at SS and +5.6 ps at TT at an ingress validity flop, +1.3 ps
-       at FF at a schedule SRAM data input (estimate), in both modes
+     - at least +6 ps, as block margin
      - +15.0 ps at SS and +13.3 ps at TT at an ingress validity flop, +7.4
        ps at FF at an ingress buffer data input (estimate), in both modes
+     - +16.8 ps at SS, +14.9 ps at TT and +7.7 ps at FF, the worst from
+       ``scan_in[5]`` to an ingress validity flop, in both modes
      - ``signoff`` slack and goals
    * - Data slew
      - 320 ps
@@ -259,13 +257,14 @@ figures exactly.
      - ``signoff`` electrical
    * - Hold buffers
      - 10% of standard-cell area
-     - 5.12% (7,714 cells, 562.4 um2), estimate, read in run 015
      - 5.28% (7,967 cells, 580.8 um2), estimate
+     - 5.70% (8,747 cells, 637.6 um2), estimate
      - scripts/hold_buffers.tcl
 
 The pin list and clock reports of run 013 (1.0) are committed in
-runs/013-handoff/, and those of run 015 (1.1) in runs/015-handoff/. The two
-pin lists are equal.
+runs/013-handoff/, those of run 015 (1.1) in runs/015-handoff/, and those of
+run 021 (1.2) with its spare-cell list in runs/021-handoff/. The three pin
+lists are equal but for their source lines.
 
 Resets
 ------
@@ -494,17 +493,14 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the final database into the
-build folder. ``make eco-views`` builds the same views from the hold ECO's
-database into ``build/eco/`` (pin list and clock reports in
-``build/eco/handoff/``), under the same file names. The exact names are
-those the Makefile gives, and this table is the one place to correct them.
-Release 1.0's views come from the flow's final database (``build/flow/``)
-and release 1.1's from the ECO's (``build/eco/``). Of release 1.1's views,
-the netlists, the SPEF, the GDS and the Liberty models differ from 1.0's.
-The LEF and the pin list are the same. The SDC files keep every budget and
-exception, and differ only in the register that stands for the mean
-``clk_core`` arrival (``-reference_pin``), which moved from a tile 1 flop to
-a tile 6 flop as the mean arrival moved by 0.2 ps.
+build folder. The exact names are those the Makefile gives, and this table
+is the one place to correct them. Release 1.2's views come from the flow's
+final database (``build/flow/``). Its LEF and pin list equal 1.1's but for
+their source lines, so a chip floorplanned on 1.1 takes it unchanged. Its
+GDS, netlists, SPEF, Liberty models and SDC files are new, and the
+spare-cell list is added. Release 1.1's views came from its hold ECO's
+database, which ``make eco-views`` builds into ``build/eco/`` at 1.1's build
+commit 5841ed1.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +542,28 @@ a tile 6 flop as the mean arrival moved by 0.2 ps.
    * - Clock reports
      - ``build/handoff/clock_report_SS.txt``, ``clock_report_FF.txt``
      - Insertion delay and skew at each macro and flop group, at SS and FF
+   * - Spare cells
+     - ``build/handoff/spare_cells.txt``
+     - Each spare group's cells and place, for metal-only fixes
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout at 1.1's outline, pins and macro placement. The
+flow repairs hold at global route to 11 ps at SS, TT and FF in both modes,
+and its post-route stage repairs setup, hold and slew again on the
+extracted wires, so that hold inside the engine is at least +6 ps without
+an ECO. The reason for the 6 ps is given under Release 1.1 below. 58 groups
+of spare cells (986 cells, 0.98% of the cell area, with every point of a
+row within 17.5 um of a group) are placed through the logic for metal-only
+fixes. Their gates' inputs are tied, and their flops hang on clk_core's
+tree. ``build/handoff/spare_cells.txt`` lists them.
+
+The chip's port timing must take one change with 1.2. Its mean clk_core
+arrival at the registers is 291.0 ps at SS, 222.9 ps at TT and 184.9 ps at FF, 1.8, 2.1 and 2.0 ps later than
+1.1's, because the tree was built again on 1.2's placement, which holds 116
+spare flops. The chip clocks the neighbours' port registers at that
+arrival. clk_cfg's mean arrival is 123.2, 91.9 and 74.9 ps at SS, TT and FF.
 
 Release 1.1
 -----------
@@ -597,28 +615,11 @@ Clock insertion, skew and slew are as in 1.0 within 0.4 ps.
 Open items
 ----------
 
-Release 1.2, a new layout at 1.1's outline, pins and macro placement with
-spare cells and the hold margin made by the flow, is signed off on the build
-of run 020 but not yet released: its release run, one ``make signoff`` from
-a clean checkout, and its release bars have not run. Its LEF and pin list
-equal 1.1's (runs/015-handoff/) but for their source lines (run 020), so a
-chip floorplanned on 1.1 takes it unchanged. It will bring a new GDS,
-netlists, SPEF, Liberty and SDC, and a spare-cell list. Until it has passed
-its release bars, 1.1 is the release to integrate.
-
-The chip's port timing must take one change with 1.2. Its mean clk_core
-arrival at the registers is 291.0 ps at SS, 222.9 ps at TT and 184.9 ps at
-FF in run 020, 1.8, 2.1 and 2.0 ps later than 1.1's, because the tree was
-built again on 1.2's placement, which holds 116 spare flops. The chip
-clocks the neighbours' port registers at that arrival. clk_cfg's mean
-arrival is 123.2, 91.9 and 74.9 ps. Run 020 also reads setup at SS at
-+4.61 ps, 3.7 ps below 1.1, and hold at FF at +7.7 ps.
-
-Release 1.1 has nothing open in sign-off: its release run 016, one
-``make signoff`` from a clean checkout of 5841ed1, passed every check of
-the sign-off command on both databases and every project check, and the
-release bars passed on that build. Setup at
-SS has 8.33 ps of room in 1.1, on the multiplier operand select of tile 7.
+Release 1.2 has nothing open in sign-off: its release run 021, one ``make
+signoff`` from a clean checkout of a2fc9af, passed every check of the
+sign-off command and every project check, and the release bars passed on
+that build. Setup at SS has 4.61 ps of room, on the path from the ingress
+lane registers to tile 7's multiplier.
 
 These points concern the chip as well.
 
