@@ -71,7 +71,9 @@ those that run 020 left in runs/signoff.csv (a7cf4d5). This machine
      - 829 s
 
 Synthesis to detailed route took 9,807 s (2 h 43 min), against 4,887 s in
-run 020. The processors run at 2.0 GHz.
+run 020. The processors run at 2.0 GHz. A CI run of 8d183c0 (18.8 min) and
+a few minutes of probing at the tree database ran beside the post-route
+repair and pin access sessions, which slowed them too.
 
 Stages
 ------
@@ -143,15 +145,17 @@ the sign-off command and the project checks.
 
 The clone stood outside the folder that holds the lock, so its lock check
 had nothing to compare. For the release bars that folder was linked beside
-the clone, and ``--release``, run beside the project checks on the same
-build, gave::
+the clone, and ``--release``, run on the same build beside the sign-off
+command and the project checks of ``make signoff``, gave::
 
    SIGNOFF PASS qe_engine: 31 passed; not applicable: antenna, rebuilt, levels
 
 with lock 2 of 2, frozen 4 of 4, goals 5 of 5 (``hold_slack_ns`` 0.007722
 ns against at least 0.006), faults 6 of 6 and record 19 of 19, which
-compared the figures with run 020's in runs/signoff.csv. The figures are
-run 020's to the last digit:
+compared the figures with run 020's in runs/signoff.csv. The 17 figures
+that runs/signoff.csv keeps for qe_engine equal run 020's to the digits it
+records, and those below agree with run 020's record to the digits that it
+gives:
 
 .. list-table::
    :header-rows: 1
