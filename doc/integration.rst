@@ -262,9 +262,9 @@ figures exactly, and run 021 repeated those of run 020, 1.2's first build.
      - scripts/hold_buffers.tcl
 
 The pin list and clock reports of run 013 (1.0) are committed in
-runs/013-handoff/, those of run 015 (1.1) in runs/015-handoff/, and those of
-run 021 (1.2) with its spare-cell list in runs/021-handoff/. The three pin
-lists are equal but for their source lines.
+runs/013-handoff/, and those of run 015 (1.1) in runs/015-handoff/. Run
+021's (1.2) pin list equals 1.1's but for its source line, and its clock
+reports and spare-cell list are in runs/021-handoff/.
 
 Resets
 ------
@@ -583,7 +583,7 @@ resized or moved, and 579 nets rerouted (505 whose pins changed, the rest
 neighbours that the router moved). The new cells are spread through the
 logic in the gaps that fill left, none more than 12.5 um from where the
 repair put it. They feed flops and macro pins in these units (``make
-eco-cells``):
+eco-cells`` at 5841ed1):
 
 .. list-table::
    :header-rows: 1

@@ -184,8 +184,9 @@ gives:
      - 565,278 um, 822,380 vias, 0 violations
 
 The layout picture (``make picture``) is byte-equal to
-runs/020-layout.png, so it is not committed again. The pin list, clock
-reports and spare-cell list are in runs/021-handoff/.
+runs/020-layout.png, so it is not committed again, and so is the pin list
+to 1.1's in runs/015-handoff/ but for its source line. The clock reports
+and the spare-cell list are in runs/021-handoff/.
 
 Not done in this run
 --------------------
