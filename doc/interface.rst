@@ -654,17 +654,18 @@ buffer and schedule macros are not reset.
        again
    * - An access to a core register pending when the port sees the core
        reset
-     - The port sees a core reset at the second ``clk_cfg`` edge after the
-       core has cleared its end of the link, 1.5 to 3 ``clk_cfg`` cycles
-       after the pin. An access taken before then, which includes one whose
-       ``cfg_req`` rose up to 0.5 to 0.7 ``clk_cfg`` cycles after the pin,
-       is not applied after the reset. Once the crossing is up again it is
-       acknowledged once, a read returns 0, and ``LINK.ABORTED`` is set.
-       Whether it took effect before the reset is not known, so the host
-       must reload the registers. An access whose answer the port has
-       already taken from the core is instead acknowledged normally, with
-       its data and without ``LINK.ABORTED``, as late as about five
-       ``clk_cfg`` cycles after the pin
+     - The core clears its end of the link at the third ``clk_core`` edge
+       after the pin, and the port sees the reset at the second ``clk_cfg``
+       edge after that, 1.45 to 2.7 ``clk_cfg`` cycles after the pin. An
+       access taken at or before that edge, which includes one whose
+       ``cfg_req`` rose up to 2 to 3 ``clk_core`` cycles (0.45 to 0.7
+       ``clk_cfg`` cycles) after the pin, is not applied after the reset.
+       Once the crossing is up again it is acknowledged once, a read returns
+       0, and ``LINK.ABORTED`` is set. Whether it took effect before the
+       reset is not known, so the host must reload the registers. An access
+       whose answer the port has already taken from the core is instead
+       acknowledged normally, with its data and without ``LINK.ABORTED``, as
+       late as about five ``clk_cfg`` cycles after the pin
    * - An access to a core register taken while ``LINK.CORE_DOWN`` is 1
      - It waits, unacknowledged, and is carried out normally once the
        crossing is up. Every access is acknowledged once and applied at
