@@ -153,16 +153,15 @@ outside budget.
 
 Every budget counts from the mean arrival of the engine's clock at its
 registers, not from the clock pin. The SDC takes that reference from the
-built tree, and sign-off holds the registers on port paths close to it. In
-run 013 the mean arrival of clk_core was 289.0 ps after the pin at SS, and
-the port registers lay within 18.5 ps of it (45.5 ps allowed). For the
+built tree, and sign-off holds the registers on port paths within 5% of the
+clock period of it. The mean arrivals and the port registers' distance from
+them are given in section Clock, hold and slew figures. For the
 budgets to hold, the chip must clock each neighbour's port registers at that
 mean arrival, and the neighbour's clock-to-output or setup and the wire to
 the pin must fit in its outside budget. The minimum delays are 0, so the
 engine's hold at its inputs assumes that no input changes before the mean
 arrival, and its outputs change no earlier than that. The register port
-counts from the mean arrival of clk_cfg at its flops in the same way, 123.1
-ps at SS in run 013, with its port registers within 12.7 ps of it.
+counts from the mean arrival of clk_cfg at its flops in the same way.
 
 The SDC also assumes a BUFx8_ASAP7_75t_L driving each clock pin, a
 BUFx4_ASAP7_75t_L driving every other input and 10 fF on every output, so
@@ -222,6 +221,16 @@ figures exactly, and run 021 repeated those of run 020, 1.2's first build.
      - 45.5 ps
      - 18.8 ps at SS
      - 14.6 ps at SS
+     - ``signoff`` clocks
+   * - Mean ``clk_cfg`` arrival at the registers
+     -
+     - not recorded (1.0, run 013: 123.1 ps at SS)
+     - 123.2 ps at SS, 91.9 ps at TT, 74.9 ps at FF
+     - ``signoff`` clocks
+   * - ``clk_cfg`` port registers from that mean
+     - 200 ps
+     - not recorded (1.0, run 013: 12.7 ps at SS)
+     - 12.2 ps at SS
      - ``signoff`` clocks
    * - Insertion delay, pin to the latest flop or macro clock pin
      - 350 ps
@@ -560,10 +569,10 @@ fixes. Their gates' inputs are tied, and their flops hang on clk_core's
 tree. ``build/handoff/spare_cells.txt`` lists them.
 
 The chip's port timing must take one change with 1.2. Its mean clk_core
-arrival at the registers is 291.0 ps at SS, 222.9 ps at TT and 184.9 ps at FF, 1.8, 2.1 and 2.0 ps later than
-1.1's, because the tree was built again on 1.2's placement, which holds 116
-spare flops. The chip clocks the neighbours' port registers at that
-arrival. clk_cfg's mean arrival is 123.2, 91.9 and 74.9 ps at SS, TT and FF.
+arrival at the registers (section Clock, hold and slew figures) is 1.8, 2.1
+and 2.0 ps later than 1.1's at SS, TT and FF, because the tree was built
+again on 1.2's placement, which holds 116 spare flops. The chip clocks the
+neighbours' port registers at that arrival.
 
 Release 1.1
 -----------

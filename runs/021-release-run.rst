@@ -170,6 +170,8 @@ gives:
      - 291.0, 222.9 and 184.9 ps
    * - Mean clk_cfg arrival at SS, TT and FF
      - 123.2, 91.9 and 74.9 ps
+   * - Port registers from the mean arrival at SS (sign-off clocks)
+     - 14.6 ps on clk_core (45.5 ps allowed), 12.2 ps on clk_cfg (200 ps)
    * - Clock insertion and skew (scripts/clock_report.tcl)
      - 318.8 ps at SS and 202.9 ps at FF; 42.3 and 27.3 ps
    * - Clock skew and slew (sign-off)
@@ -184,8 +186,8 @@ gives:
      - 565,278 um, 822,380 vias, 0 violations
 
 The layout picture (``make picture``) is byte-equal to
-runs/020-layout.png, so it is not committed again, and so is the pin list
-to 1.1's in runs/015-handoff/ but for its source line. The clock reports
+runs/020-layout.png, and the pin list equals 1.1's in runs/015-handoff/
+but for its source line, so neither is committed again. The clock reports
 and the spare-cell list are in runs/021-handoff/.
 
 Not done in this run
